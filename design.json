@@ -1,0 +1,110 @@
+{
+  "top": "txsched",
+  "files": [
+    "rtl/txsched_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/sram_sp_256x128.sv",
+    "rtl/sram_tp_128x64.sv",
+    "rtl/clock_mux.sv",
+    "rtl/clock_test_mux.sv",
+    "rtl/reset_sync.sv",
+    "rtl/rate_ctrl.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/core_regs.sv",
+    "rtl/apb_regs.sv",
+    "rtl/script_load.sv",
+    "rtl/script_engine.sv",
+    "rtl/calendar_queue.sv",
+    "rtl/completer.sv",
+    "rtl/credit_tracker.sv",
+    "rtl/candidate_window.sv",
+    "rtl/pattern_store.sv",
+    "rtl/chunk_rotator.sv",
+    "rtl/output_stage.sv",
+    "rtl/packer.sv",
+    "rtl/txsched.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "tx64_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "tx32_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "txsched_tb",
+    "files": [
+      "tb/txsched_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 30,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=credits",
+      "+test=calendar",
+      "+test=completer",
+      "+test=host_load",
+      "+test=rate_switch",
+      "+test=ordering",
+      "+test=offsets",
+      "+test=registers",
+      "+test=stalls"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/txsched_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/r64.sdc",
+      "constraints/r32.sdc",
+      "constraints/shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_header_rate_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

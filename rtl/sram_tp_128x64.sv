@@ -1,0 +1,26 @@
+// Two-port 128x64 register file wrapper
+
+module sram_tp_128x64 (
+  input  logic        clk,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata
+);
+
+  // Both ports run on the core clock, and every write covers the whole word.
+  fakeregfile_128x64 u_mem (
+    .wclk      (clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}}),
+    .rclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata)
+  );
+
+endmodule
