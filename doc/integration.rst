@@ -1,0 +1,181 @@
+Integration notes
+=================
+
+``txsched`` is one flat hard block. It abuts the link layer on its east edge
+and shares its PLL clocks. This page gives what the chip needs to place,
+connect, power and time it. The port behaviour is in :doc:`interface` and the
+floorplan in :doc:`plan`.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Clock pin
+     - Root
+     - Tree
+   * - ``tx64_clk``
+     - PHY PLL for 64 GT/s, 1.0 GHz
+     - core tree, through the clock mux
+   * - ``tx32_clk``
+     - second PHY PLL, 500 MHz
+     - core tree, through the clock mux
+   * - ``scan_clk``
+     - tester, 100 MHz
+     - core tree through the mux, APB tree through the test mux
+   * - ``apb_clk``
+     - system, 100 MHz, asynchronous
+     - APB tree through the test mux
+
+All clock pins are at the centre of the south edge, with the mux beside them.
+The core tree starts at the mux output, so one tree serves both PLL ports. It
+must meet these targets in ``r64`` and ``r32`` at SS and FF:
+
+* skew at most 80 ps over the core's sinks,
+* insertion delay at most 350 ps from ``tx64_clk`` and from ``tx32_clk`` to
+  every sink.
+
+The insertion target matches the link layer's tree, and the port budgets
+count from the mean clock arrival at the port registers. Deliver the link
+layer's clock to its own port registers at the same latency, or the budgets no
+longer add up. The macros' clock pins are tapped at least 18 ps early for hold,
+inside the skew target. In ``shift`` only ``scan_clk`` runs and the trees have
+no target beyond the 10 ns period.
+
+The PHY must keep the PLL of the selected branch running until ``ll_rate_ack``
+shows the other branch, and must not stop either PLL while ``core_rst_n`` is
+low. The full rate-switch protocol is in :doc:`interface`.
+
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Pins
+   * - East
+     - ``ll_tx_`` over the pattern store, ``ll_cr_`` and ``ll_rx_`` at the north
+       end, ``ll_rate64`` and ``ll_rate_ack`` at the south end, on M4 and M6
+   * - West
+     - ``sl_``
+   * - South
+     - ``apb_p`` in the west part, clocks and resets at the centre, ``scan_``
+   * - North
+     - none
+
+The ``ll_tx_`` pins follow the bit order of the output register along the
+edge, so the link layer can take the 512-bit bus straight across the
+abutment.
+
+
+Routing and power
+-----------------
+
+The block routes signals on M1 to M7 and leaves M8 and M9 to power. Every
+third M7 track is reserved for the host buses of the top. The reserved tracks
+are M7 tracks 0, 3, 6 and so on from the block's west edge, at x = 0.016 um +
+n x 0.192 um. They carry no block wiring and no via stacks, and the abstract
+shows them free. Align the top's M7 track grid with the block's origin.
+
+The block's grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M8
+and M9 straps, with ``VDD`` and ``VSS`` pins on M9. The specification's
+static IR-drop limit of 3% per rail is shared between the block and the top,
+because their drops add. The block takes 2% (12.6 mV of 0.63 V) from its M9
+pins to every cell and macro, and the top keeps 1% (6.3 mV) from its supply to
+the block's M9 pins. The analysis takes 4 mW for each 256x128 macro and 2 mW for
+each 128x64 macro at 1.0 GHz, 44 mW in all.
+
+
+Modes and constraints
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Mode
+     - Case analysis
+     - Use
+   * - ``r64``
+     - ``scan_mode`` = 0, ``scan_en`` = 0, mux enables on the 64 branch
+     - functional at 1.0 GHz
+   * - ``r32``
+     - ``scan_mode`` = 0, ``scan_en`` = 0, mux enables on the 32 branch
+     - functional at 500 MHz
+   * - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - scan shift at 100 MHz
+
+Each mode has its own SDC. No clock groups are declared. Each crossing has a
+maximum delay that ignores clock latency, with a hold false path and a written
+reason. Treat ``ll_rate64``, ``core_rst_n`` and ``apb_rst_n`` as asynchronous
+at the top.
+
+The block has sixteen scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``,
+shifted on ``scan_clk`` with ``scan_mode`` and ``scan_en`` high. One chain holds
+the APB bridge and the other fifteen hold the core. Their length comes from the
+stitched netlist. The mux enables and the reset synchronizers are not scanned.
+In the functional modes tie ``scan_mode`` and ``scan_en`` low.
+
+
+Hand-off views
+--------------
+
+Build the views from a clean checkout with ``make views``, or one at a time
+with the targets below. They are written to ``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 62
+
+   * - View
+     - Target
+     - Content
+   * - GDS
+     - ``make gds``
+     - merged layout with the macros
+   * - LEF
+     - ``make lef``
+     - abstract with pins, obstructions and the free M7 tracks
+   * - Liberty
+     - ``make lib``
+     - timing model at SS and FF for ``r64`` and ``r32``
+   * - Netlist
+     - ``make netlist``
+     - routed Verilog netlist with scan
+   * - SPEF
+     - ``make spef``
+     - parasitics of the routed block
+   * - SDC
+     - ``make sdc``
+     - constraints for ``r64``, ``r32`` and ``shift``
+
+The macros' Liberty is typical-only, so every timing figure of the Liberty
+view that passes through a macro is an estimate.
+
+
+Status
+------
+
+The block has not been through sign-off yet, and no view has been built. These
+items are open:
+
+* timing in ``r64``, ``r32`` and ``shift`` at SS and FF on one layout, with
+  extracted parasitics,
+* skew and insertion delay of the clock tree from both PLL ports,
+* the pulse width at the mux output on the routed netlist (a shortfall of a few
+  picoseconds is expected, since the 1 GHz half period equals the 500 ps
+  limit),
+* hold into the macros at FF and the count of hold buffers,
+* static IR drop, DRC and LVS,
+* the SLVT share (at most 32% of cells) and the M7 reservation,
+* the scan shift simulation through every chain,
+* the rate-switch test on the final netlist,
+* the cell count, the outline and the chain length, which are estimates until
+  the first synthesis.

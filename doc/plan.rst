@@ -1,0 +1,603 @@
+Design specification
+====================
+
+``txsched`` is the transmit TLP scheduler of a PCIe 6.0/CXL protocol exerciser
+with one x8 port. It plays scripted TLP sequences toward the abutting link
+layer at up to two headers and one 64-byte data beat a cycle, answers the
+non-posted requests that the link layer receives, and injects timed TLPs. It is
+one flat level in ASAP7 with about 50,000 cells and 14 SRAM macros, signed off
+at 1.0 GHz at SS (0.63 V, 100 C) in the modes ``r64``, ``r32`` and ``shift`` on
+one layout. What you see at the ports and registers is specified in
+:doc:`interface`.
+
+
+Units and data flow
+-------------------
+
+Headers flow from west to east. The script engines read descriptors from their
+own SRAMs and build headers. These enter a shared candidate window together
+with timed TLPs released by the calendar queue and completions from the
+completion inserter. The two-wide pick takes up to two headers a cycle against
+the credits held by the credit tracker. Payload is read from the pattern store,
+aligned into 64-byte beats and sent on the east edge beside its header.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 22 32 12
+
+   * - Unit
+     - Instance
+     - Memories
+     - Main state
+     - Cells (estimate)
+   * - Script load
+     - ``u_script_load``
+     - writes all eight 256x128
+     - input register, target decode, pipeline to the pattern store
+     - 1,500
+   * - Script engine (4)
+     - ``u_engine[0..3]``
+     - one 256x128 each
+     - two-descriptor prefetch, repeat, gap, address and tag counters
+     - 4 x 2,500
+   * - Calendar queue
+     - ``u_calendar``
+     - four 128x64 two-port
+     - cycle counter, slot head, tail and occupancy, free-node bitmap,
+       eight-entry lookahead buffer
+     - 6,000
+   * - Completion inserter
+     - ``u_completer``
+     - two 128x64 two-port
+     - per-class lists in flops, eight-way deadline compare, split counter
+     - 5,000
+   * - Credit tracker
+     - ``u_credits``
+     - none
+     - header and data counts for 4 VCs x 3 classes, replay space, headroom
+       flags
+     - 2,000
+   * - Candidate window and pick
+     - ``u_window``
+     - none
+     - ``WINDOW_ENTRIES`` entries of about 170 bits, age and pass matrices
+     - 16,000 at 16 entries
+   * - Pattern store, aligner, output
+     - ``u_packer``
+     - four 256x128
+     - bank address registers, row register, chunk rotator, beat register,
+       output and two-entry skid register
+     - 8,000
+   * - APB registers
+     - ``u_apb_regs``
+     - none
+     - bridge, handshake, core-side registers and counters
+     - 3,000
+   * - Clock mux, rate control, resets
+     - ``u_clock_mux``, ``u_rate_ctrl``, ``u_reset_core``, ``u_reset_apb``
+     - none
+     - enable and request synchronizers
+     - 100
+
+Hold buffers in front of the macros and the clock tree add an estimated 3,000
+to 5,000 cells.
+
+A descriptor is two 128-bit words, so one 256-bit script-load beat carries one
+descriptor. Each repeat of a descriptor advances the address by the length and
+the tag by one, so a sweep needs a single descriptor. An engine keeps two
+descriptors prefetched, which gives one header a cycle while a descriptor
+repeats at least twice and one header every two cycles for single-shot
+descriptors. The engines do not track tags, because completions to their
+requests return on the receive path of the chip.
+
+The calendar has 128 slots of 2\ :sup:`k` cycles each (k set over APB from 0 to
+7). A timed delay is 1 to 127 slots, so a list never holds two rounds. Slot
+head, tail and occupancy are flops, and the four register files hold next
+pointers, node metadata (including the full due time) and the two header halves.
+An insertion therefore writes each memory once. The lookahead walks occupied
+slots one node a cycle into an eight-entry buffer of flops, eight cycles ahead
+of the due time. A walk stops at the first node not yet due inside the
+lookahead and leaves it as the head of its slot, so a walk that falls behind
+never releases a node early. An injection due inside the lookahead goes
+straight into the buffer.
+
+The completer gives every received non-posted request a deadline (arrival plus
+the response time of its traffic class). Within a class the deadlines are in
+arrival order, so one list per class and an eight-way compare of the list heads
+schedule every request. Response times can only be changed while the
+completer is empty, which keeps that order.
+
+
+Streams and ordering
+--------------------
+
+A stream is the TLPs of one source (engine 0 to 3, calendar, completer) on one
+VC in one class (P, NP, Cpl). Every TLP is delivered exactly once and in order
+within its stream. Between the streams of one source the PCIe passing rules
+apply: posted requests and completions may pass a blocked non-posted request,
+and nothing passes a posted request. Streams of different sources interleave
+freely. A timed TLP leaves its engine's streams and joins the calendar's.
+
+The window is a shared pool of ``WINDOW_ENTRIES`` entries. Each source owns one
+reserved entry and may hold at most half of the rest, so a source without
+credit can never lock the others out. Slot 0 takes the oldest eligible entry
+and slot 1 the oldest other eligible entry that still fits after slot 0. A beat
+carries the data of one TLP, so two TLPs with payload never leave in the same
+cycle and a header-only TLP shares the cycle with a payload TLP.
+
+
+Throughput and latency
+----------------------
+
+An x8 link at 64 GT/s moves 64 bytes a nanosecond, which is one beat a cycle at
+1.0 GHz. Flit mode carries 236 TLP bytes in each 256-byte flit, so the link
+takes at most 92% of a beat a cycle. The block is built for two headers and one
+beat a cycle, and the workload run must reach 95% of both (the specification's
+goals).
+
+The pick, the consumption and the count update form a one-cycle loop, because
+slot 1 and the next cycle's picks must see what was just spent. Only registered
+state enters the loop (headroom flags, counts, order bits, ``lane_free``,
+``out_stall``), and the subtract that produces the flags sits outside it. At
+1.0 GHz, after 30 ps of setup uncertainty, 5% OCV and about 60 ps of flop
+clock-to-Q and setup at SS, about 870 ps remain for logic. At about 27 ps a
+level (the plan review, finding R8, put 37 levels at about 1.0 ns) that is
+about 30 levels. Placed timing of the loop at SS decides it.
+
+.. list-table:: Latency budgets in core cycles
+   :header-rows: 1
+   :widths: 34 46 10 10
+
+   * - Path
+     - Stages, one cycle each
+     - Budget
+     - Limit
+   * - Credit return at the port to a pick that spends it
+     - input register, count update, flag register, pick
+     - 3
+     - 4
+   * - Calendar due time to ``ll_tx``
+     - lookahead buffer to calendar output, window entry, pick, header
+       register, output register
+     - 5
+     - 10
+   * - Pattern read to ``ll_tx_data``
+     - bank read, row register, rotator and beat register, output register
+     - 4
+     - none
+
+The return path fits the limit with one cycle to spare, which is the cycle a
+VC and class may be blocked after its own pick. The calendar path leaves five
+cycles for contention. The pattern path sets how far a first beat trails its
+header, which :doc:`interface` states as a port rule.
+
+
+Credit headroom
+---------------
+
+A flag is registered from a count that is itself updated once a cycle, so the
+flag used by a pick in cycle t reflects the picks up to cycle t-2. The picks of
+cycles t-1 and t are not in it, which is at most two picks a cycle over two
+cycles, or four TLPs. A maximum TLP carries 128 DW, which is 32 data credits
+and 33 units of replay space (payload plus one header unit). The thresholds are
+therefore:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Counter
+     - Four maximum TLPs
+     - Flag set at or above
+   * - Header credits, per VC and class
+     - 4 x 1
+     - 4
+   * - Data credits, per VC and class
+     - 4 x 32
+     - 128
+   * - Replay space, shared
+     - 4 x 33
+     - 132
+
+The data and replay figures are conservative, since at most one TLP a cycle
+carries payload. Below a flag the pick compares the exact need with the
+registered count. The same VC and class is then never taken in both slots, and
+it is blocked for the cycle after each pick. The replay space is one pool for
+every VC and class, so two picks of different VCs could both pass their own
+compare and overrun it. Below the replay flag at most one pick is made a cycle,
+and none in the cycle after a pick.
+
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 8 22 20 18
+
+   * - Use
+     - Count
+     - Macro
+     - Wrapper
+     - Size (um)
+   * - Script store, one per engine
+     - 4
+     - ``fakeram_256x128``
+     - ``sram_sp_256x128``
+     - 16.72 x 84.0
+   * - Pattern store, 16 KB in four banks
+     - 4
+     - ``fakeram_256x128``
+     - ``sram_sp_256x128``
+     - 16.72 x 84.0
+   * - Calendar lists
+     - 4
+     - ``fakeregfile_128x64``
+     - ``sram_tp_128x64``
+     - 8.36 x 33.6
+   * - Completion table
+     - 2
+     - ``fakeregfile_128x64``
+     - ``sram_tp_128x64``
+     - 8.36 x 33.6
+
+Every macro has its pins on one long edge on M4 and blocks M1 to M4. The
+pattern store is interleaved by 16 bytes with separate bank addresses, so a
+single read returns any 64-byte window that starts on a 16-byte boundary. Host
+loads meet engine and payload reads on the single-port memories, and
+:doc:`interface` gives the outcome of each case. The register file has no usable
+model in the kit, so the project has its own with read-during-write defined. The
+design never relies on that outcome.
+
+The macros need 50 ps of hold on every input at every corner, which the 40 ps
+FF clock-to-Q of a flop does not cover. Their clock pins take an earlier tap of
+the tree, at least 18 ps early (50 ps hold plus 8 ps uncertainty, less 40 ps),
+and the flops that launch into them are placed beside them. Hold buffers cover
+the rest.
+
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Clock
+     - Period
+     - Source
+     - Reaches
+   * - ``tx64_clk``
+     - 1.0 ns
+     - PHY PLL for 64 GT/s
+     - clock mux and its 64 enable synchronizer
+   * - ``tx32_clk``
+     - 2.0 ns
+     - second PHY PLL, 32 GT/s and below
+     - clock mux and its 32 enable synchronizer
+   * - ``scan_clk``
+     - 10 ns
+     - tester
+     - clock mux, APB test mux
+   * - ``apb_clk``
+     - 10 ns
+     - system, asynchronous
+     - APB bridge
+
+The glitch-free mux ``u_clock_mux`` is built from kit cells. Each PLL branch has
+an ICG whose enable comes from a two-flop synchronizer in that branch's clock,
+and a branch enables only after it has seen the other branch's enable low. The
+output therefore stops for a few cycles at a switch and never carries a partial
+pulse. The enable flops reset asynchronously to off with ``core_rst_n`` and are
+not scanned. A third ICG passes ``scan_clk`` when ``scan_mode`` is high, which
+also holds both PLL branches off.
+
+The three gated clocks are combined by one ``AO221x1`` with the 64 branch on
+pin A2. The 1 GHz half period equals the 500 ps pulse limit, so any difference
+between rise and fall delay on the 64 branch makes one phase short. From the
+kit's SS Liberty, with about 5 fF of load, the ICG and A2 arc differ by about 2
+ps in RVT and 1 ps in SLVT, against about 6 ps through ``OR2x2`` and 17 ps
+through ``OR3x1``. The same path takes about 95 ps in RVT and 60 ps in SLVT. The
+four mux cells are therefore swapped to SLVT by the flow, which keeps the mux
+inside its 80 ps share of the insertion budget.
+
+All core logic runs on the mux output ``clk_core``, one tree for both PLL
+ports. The APB bridge runs on ``apb_clk`` through a plain test mux
+(``u_apb_clock_mux``), so every scanned flop runs on ``scan_clk`` in ``shift``.
+No clock groups are declared. Every crossing has a two-flop synchronizer or a
+four-phase handshake with held data, and each gets a maximum delay that ignores
+clock latency and a hold false path, with a written reason in the constraints.
+
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer in its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Reset
+     - Synchronizer
+     - Resets
+   * - ``core_rst_n``
+     - ``u_reset_core`` on ``clk_core``
+     - the core, every register of the map, and the mux enables (the core
+       clock stops while it is low)
+   * - ``apb_rst_n``
+     - ``u_reset_apb`` on the APB clock
+     - the APB bridge alone
+
+ASAP7 scan flops have no asynchronous reset, so only the mux enables and the
+reset synchronizers use one. Other flops take the synchronized reset as a
+synchronous reset, and datapath registers have none. Because the core clock
+stops during a core reset, ``ll_tx_valid``, ``sl_ready``, ``ll_rx_ready`` and
+``ll_rate_ack`` are gated by the synchronized reset at the port and fall at
+once. In ``shift`` the synchronizers are bypassed. After a core reset the credit
+counts start at zero while the partner still holds its grants, so the block
+asks the link layer to re-send them (``ll_cr_resync``).
+
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 22 20
+
+   * - Mode
+     - Case analysis
+     - Clocks
+     - Setup uncertainty
+   * - ``r64``
+     - ``scan_mode`` = 0, ``scan_en`` = 0, mux on the 64 branch
+     - tx64, tx32, apb
+     - 30 ps (tx32 60 ps)
+   * - ``r32``
+     - ``scan_mode`` = 0, ``scan_en`` = 0, mux on the 32 branch
+     - tx64, tx32, apb
+     - 60 ps
+   * - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - tx64, tx32, scan
+     - 60 ps
+
+Hold uncertainty is 8 ps in every mode. The tx64 branch stays defined in
+``r32`` because its enable flops run while the PLL restarts before a switch
+back.
+
+
+Scan and clock gating
+---------------------
+
+Every flop except the mux enables and the reset synchronizers is a scan flop.
+The flops are swapped after the floorplan and stitched by location after the
+first global placement into sixteen chains (``scan_in[15:0]``,
+``scan_out[15:0]``). The APB domain takes one chain of its own so that no chain
+crosses between trees, and the core is balanced over the other fifteen. No
+chain ends on the first stage of a synchronizer, and ``scan_en`` has its own
+buffer tree.
+
+ICGs (``ICGx1_ASAP7_75t_R`` and larger, test enable on ``scan_en``) sit behind
+the ``clock_gate`` wrapper and gate each window entry, the engines' descriptor
+buffers, the packer's row register, the completer's tables and the core-side
+setup registers. No ICG drives more flops than the 60 ps slew at a clock pin
+allows.
+
+
+Floorplan
+---------
+
+The core is sized from the plan's estimate of 7,600 um\ :sup:`2` of cells and
+12,900 um\ :sup:`2` of macros at 52% utilization, counting both over the core,
+with a height to width ratio of 1.6. That is 39,420 um\ :sup:`2`, or about 157
+um wide and 251 um tall. The figure is updated from the first synthesis. The
+east and west edges are the long ones.
+
+Macros are placed from the data flow:
+
+* The pattern store stands in two columns of two in the east half, mirrored so
+  that the pins face east. The rotator, the beat register and the skid register
+  fill the strip between the outer column and the east edge, with the output
+  bits in the order of the ``ll_tx_`` pins, so the 512-bit path never turns
+  back west. The inner column's nets cross the outer column on M6, the only
+  free horizontal layer over a macro, through a channel of at least 12 um.
+* The script store stands in two columns of two in the west half, mirrored so
+  that its pins face east toward the engines. Script load is registered at the
+  west edge and piped east to the pattern store.
+* The calendar's four register files stand in a column between the engines and
+  the window. The window, the pick and the credit tracker form one cluster in
+  the centre.
+* The completer's two register files sit above the pattern store, near the
+  ``ll_cr_`` and ``ll_rx_`` pins at the north end of the east edge.
+* The clock mux sits beside the clock pins at the centre of the south edge.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Edge
+     - Pins
+     - Count
+   * - East
+     - ``ll_tx_`` in the middle, ``ll_cr_`` and ``ll_rx_`` at the north end,
+       ``ll_rate64`` and ``ll_rate_ack`` at the south end
+     - 946
+   * - West
+     - ``sl_``
+     - 269
+   * - South
+     - ``apb_p`` in the west part, clocks and resets at the centre, ``scan_``
+     - 121
+
+Signal routing uses M1 to M7. Every third M7 track is blocked from the first
+floorplan on for the host buses of the top. M7 runs north to south at a 64 nm
+pitch, so of about 2,450 tracks across the block about 820 are reserved. The
+power grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M8
+and M9. Via stacks through M7 stand only on tracks that the block may use.
+
+The farthest sinks lie about 330 um of wire from the clock pins (half the width
+plus the height). The insertion limit is 350 ps from either PLL port.
+
+.. list-table:: Clock-tree insertion budget at SS
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Stage
+     - Budget
+     - Estimate
+   * - Port input, ICG and combining gate
+     - 80 ps
+     - 60 ps in SLVT (95 ps in RVT)
+   * - Repeated SLVT trunk on M6 and M7, double width and spacing
+     - 150 ps
+     -
+   * - Gates and leaves
+     - 100 ps
+     -
+   * - Total
+     - 330 ps
+     - limit 350 ps
+
+The first tree is checked against 320 ps, so it must come in 10 ps under the
+stage sum, and the remaining 30 ps cover growth through routing and hold
+repair. Skew is held to 80 ps, which also bounds the early tap of the macros.
+
+
+Sizes and margins
+-----------------
+
+The window is the size lever. Each entry costs about 1,000 cells, and the
+oldest-eligible select grows by one level each time the entry count doubles.
+
+.. list-table:: Window size range
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - ``WINDOW_ENTRIES``
+     - 8
+     - 16 (planned)
+     - 24
+   * - Entries a source may hold
+     - 2
+     - 6
+     - 10
+   * - Age-matrix bits
+     - 28
+     - 120
+     - 276
+   * - Window cells (estimate)
+     - 8,000
+     - 16,000
+     - 24,000
+   * - Block cells (estimate)
+     - 42,000
+     - 50,000
+     - 58,000
+   * - Core outline at 52%
+     - 152 x 244 um
+     - 157 x 251 um
+     - 162 x 259 um
+
+At 8 entries a source holds its reserved entry and one more. Dual picks become
+rarer there, but the block still picks up to two TLPs a cycle. At 24 the
+window costs 8,000 cells more than planned and its select one more level of the
+pick loop.
+
+The scan chain count is fixed at sixteen by the scan ports. The state listed for
+the units comes to about 15,500 flops (window 3,000, calendar 3,600, packer
+3,600, engines 2,500, completer 1,400, script load, credits and registers
+1,400), and the range is 14,000 to 17,000. With one short chain for the APB
+bridge, each of the fifteen core chains holds 930 to 1,130 flops, and a load
+takes at most about 11 us at 100 MHz. The chain length is set from the
+synthesized flop count. At 0.36 um\ :sup:`2` a scan flop, these flops alone fill
+about 5,500 um\ :sup:`2`, so the cell area is likely to come out above the
+7,600 um\ :sup:`2` estimate.
+
+The east edge carries 946 ``ll_`` pins over 251 um, a mean pitch of 0.265 um.
+The pins alternate between M4 (48 nm track pitch) and M6 (64 nm).
+
+.. list-table:: East-edge pin pitch
+   :header-rows: 1
+   :widths: 22 10 22 18 28
+
+   * - Group
+     - Pins
+     - Span
+     - Mean pitch
+     - Pitch on one layer
+   * - ``ll_tx_``
+     - 774
+     - 170 um, facing the packer
+     - 0.22 um
+     - 0.44 um (9 M4 or 7 M6 tracks)
+   * - ``ll_cr_``, ``ll_rx_``
+     - 170
+     - 60 um at the north end
+     - 0.35 um
+     - 0.71 um
+   * - ``ll_rate64``, ``ll_rate_ack``
+     - 2
+     - south end
+     -
+     -
+
+The static IR-drop limit is 3% per rail of 0.63 V, or 18.9 mV, shared with the
+top because the drops add. The block takes 2% (12.6 mV) and leaves 1% (6.3 mV)
+to the top.
+
+.. list-table:: Macro power at 1.0 GHz
+   :header-rows: 1
+   :widths: 40 12 16 16 16
+
+   * - Macros
+     - Count
+     - Each
+     - Total
+     - Current
+   * - Script store, 256x128
+     - 4
+     - 4 mW
+     - 16 mW
+     - 25.4 mA
+   * - Pattern store, 256x128
+     - 4
+     - 4 mW
+     - 16 mW
+     - 25.4 mA
+   * - Calendar, 128x64
+     - 4
+     - 2 mW
+     - 8 mW
+     - 12.7 mA
+   * - Completion table, 128x64
+     - 2
+     - 2 mW
+     - 4 mW
+     - 6.3 mA
+   * - All
+     - 14
+     -
+     - 44 mW
+     - 69.8 mA
+
+The macros alone draw 70 mA at 0.63 V. The cells add a current that is known
+only from the workload run's activity, so the grid is sized for the macros to
+use at most half of the block's share. That asks for no more than about 90
+mOhm, per rail, from the M9 pins to the macros. The pattern store and the
+output registers, which switch every cycle, share the east half, so that
+region gets the densest M8 and M9 straps.
+
+
+Estimates
+---------
+
+The macros' Liberty is typical-only, so they carry a 10% timing derate. Every
+figure that rests on that model is an estimate: timing into and out of the
+macros, the pattern read path, the hold buffer count, the early tap of the
+macro clocks and the macro powers in the IR-drop analysis. Cell counts, cell
+area, the outline, the flop count and the chain length are estimates until the
+first synthesis, and the clock-mux delays above come from the kit's Liberty
+without wires.
