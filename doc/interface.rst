@@ -397,7 +397,16 @@ order up to the calendar and is then in the calendar's streams.
 **Engines.** An engine is started by ``ENGINE_CTRL`` at the index in its
 ``ENGINE_START`` register and runs descriptors in the order of their next
 indices until one with the last bit has sent all its repeats. A stop takes
-effect after the TLP in progress.
+effect after the TLP in progress, and the engine reads as running until that
+TLP has left. The gap g of a descriptor gives g idle cycles after each TLP is
+taken. A descriptor with any error adds one to ``STAT_ERR[15:0]``, however many
+errors it has. Script load takes one pattern beat every two cycles and one
+script beat every three.
+
+**Data lane.** A TLP with payload is picked only when the data lane is free. A
+TLP of two beats cannot follow another two-beat TLP without a one-cycle gap, so
+a stream of two-beat TLPs fills two thirds of the beats. Every other length
+runs without gaps.
 
 **Window.** The window has ``WINDOW_ENTRIES`` entries (16, legal 8 to 24). Each
 source has one reserved entry and holds at most 1 + (``WINDOW_ENTRIES`` - 6) / 2
@@ -421,18 +430,20 @@ data credits and 1 + ceil(p / 4) units of replay space.
      - the VC and class is fast, picks need no exact compare
    * - VC and class not fast
      - exact compare against the registered count, never in both slots, no
-       pick in the cycle after one of its picks
+       pick in the two cycles after one of its picks
    * - Replay space at least 132
      - replay fast
    * - Replay space below 132
-     - at most one pick a cycle, none in the cycle after any pick, exact
+     - at most one pick a cycle, none in the two cycles after any pick, exact
        compare
    * - ``CR_INFINITE`` bit set
      - that header or data count is neither checked nor decremented
 
-Counts never go below zero. A return at the port in cycle r can be spent by a
-pick in cycle r+3 (the specification's limit is r+4). When a pick in cycle r+2
-blocks cycle r+3 by the rules above, the first chance is r+4. A pick in cycle t
+The counts see a pick two cycles after it is made, because the consumption is
+taken from the pick register. That is why a pick below a flag blocks the two
+cycles after it. Counts never go below zero. A return at the port in cycle r can
+be spent by a pick in cycle r+3, or r+2 when its flag is set (the
+specification's limit is r+4). A pick in cycle t
 puts its header on ``ll_tx`` in cycle t+2 while ``ll_tx_ready`` is high.
 
 **Calendar.** ``now`` counts core cycles from the core reset. A TLP accepted by
@@ -440,7 +451,10 @@ the calendar in cycle t with delay d slots is due in cycle
 ((t >> k) + d) << k, with k = ``CAL_CFG[2:0]``. The calendar takes one insertion
 a cycle (round-robin over the engines) and holds 128 TLPs. It offers at most one
 TLP a cycle to the window, in due order and in insertion order for equal due
-cycles, never before its due cycle. A TLP due in cycle d is on ``ll_tx`` by
+cycles, never before its due cycle. One exception is allowed: a TLP inserted one
+or two cycles before its due cycle can follow a TLP due one cycle later whose
+read had already started. The calendar also stops taking insertions while its
+lookahead buffer is full. A TLP due in cycle d is on ``ll_tx`` by
 cycle d+5 when nothing competes (the specification's limit is d+10). TLPs due in
 the same cycle leave one a cycle.
 
@@ -449,8 +463,12 @@ the same cycle leave one a cycle.
 **Completions.** The completer holds up to 128 requests. A request's deadline is
 its arrival cycle (``now``) plus ``CPL_RESP`` of its TC. Requests of one TC are
 answered in arrival order, and the TC whose head has the earliest deadline goes
-first. A completion picked after its deadline is still sent and adds one to
-``STAT_LATE_CPL``. A read (Fmt[1] = 0) of L DW (0 means 1024) is answered by
+first. A completion handed to the window after its deadline is still sent and
+adds one to ``STAT_LATE_CPL`` (the count is made when the completer offers the
+completion, one cycle or more before its pick). The completer holds at most 125
+requests, because ``ll_rx_ready`` falls when fewer than 4 entries are free.
+Requests of different TCs are answered about one cycle apart, and those of one
+TC about five cycles apart. A read (Fmt[1] = 0) of L DW (0 means 1024) is answered by
 ceil(L / 32) CplD pieces of at most 32 DW. Piece k carries payload from pattern
 offset ``CPL_PATTERN`` + 8k. A request with data gets one Cpl without data.
 
@@ -518,7 +536,8 @@ Requests that meet
    * - Return and pick on one count in one cycle
      - Both apply.
    * - Completer full
-     - ``ll_rx_ready`` falls with 4 entries still free. No request is dropped.
+     - ``ll_rx_ready`` falls with 4 entries still free, so at most 125 requests
+       are held. No request is dropped.
    * - ``ll_tx_ready`` low with headers sent ahead of their beats
      - The bundle holds. The beats follow after ``ll_tx_ready`` rises, in order.
        No header or beat is lost or repeated.
@@ -529,9 +548,10 @@ Requests that meet
      - Takes effect within a few cycles. Picks and completions built in those
        cycles may use the old or the new value.
    * - ``ENGINE_CTRL`` start for a running engine
-     - Ignored.
+     - The engine restarts at its ``ENGINE_START`` index after the TLP already
+       in its output register.
    * - ``ENGINE_CTRL`` start and stop for one engine in one write
-     - The stop wins and the engine does not run.
+     - The start wins.
    * - APB access while the core is in reset, or in flight when it asserts
      - Completes with ``apb_pslverr`` = 1 and has no effect.
 
@@ -682,7 +702,7 @@ Writes to read-only registers are ignored without error.
      - ``STAT_LATE_CPL``
      - RO
      - 0
-     - completions picked after their deadline
+     - completions offered to the window after their deadline
    * - 0x06C
      - ``STAT_PAT_STALL``
      - RO

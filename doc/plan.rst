@@ -38,7 +38,7 @@ aligned into 64-byte beats and sent on the east edge beside its header.
    * - Script engine (4)
      - ``u_engine[0..3]``
      - one 256x128 each
-     - two-descriptor prefetch, repeat, gap, address and tag counters
+     - three-descriptor buffer (one running, two prefetched), repeat, gap, address and tag counters
      - 4 x 2,500
    * - Calendar queue
      - ``u_calendar``
@@ -84,8 +84,8 @@ to 5,000 cells.
 
 A descriptor is two 128-bit words, so one 256-bit script-load beat carries one
 descriptor. Each repeat of a descriptor advances the address by the length and
-the tag by one, so a sweep needs a single descriptor. An engine keeps two
-descriptors prefetched, which gives one header a cycle while a descriptor
+the tag by one, so a sweep needs a single descriptor. An engine holds the
+descriptor that runs and two more prefetched, which gives one header a cycle while a descriptor
 repeats at least twice and one header every two cycles for single-shot
 descriptors. The engines do not track tags, because completions to their
 requests return on the receive path of the chip.
@@ -202,10 +202,11 @@ therefore:
 The data and replay figures are conservative, since at most one TLP a cycle
 carries payload. Below a flag the pick compares the exact need with the
 registered count. The same VC and class is then never taken in both slots, and
-it is blocked for the cycle after each pick. The replay space is one pool for
+it is blocked for the two cycles after each pick, because the counts see a pick
+from the pick register two cycles after it is made. The replay space is one pool for
 every VC and class, so two picks of different VCs could both pass their own
 compare and overrun it. Below the replay flag at most one pick is made a cycle,
-and none in the cycle after a pick.
+and none in the two cycles after a pick.
 
 
 Memories
