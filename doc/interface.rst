@@ -591,12 +591,16 @@ high until the resync completes. While it is high the counts start at zero and
 add up the returns, and no TLP is picked. Returns presented while the core is in
 reset are ignored, and the re-sent credits cover them.
 
-1. The rise of ``ll_cr_resync`` is an abort. The link layer discards every
-   header and beat of a TLP whose beats it has not all received, and counts
-   their credits and replay space as its own again.
-2. After it sees the rise, the link layer sends its full current credits for
-   every VC and class and its full replay space as returns. Every return
-   presented from the cycle after the rise on is counted.
+1. The rise of ``ll_cr_resync`` is an abort. The link layer discards the first
+   TLP whose beats it has not all received, every header transferred after
+   that header, and the beats of all of them. It counts their credits and
+   replay space as its own again. Discarding the later headers too keeps a
+   request from passing a posted write that was cut off.
+2. The link layer takes its view of the credits and replay space available to
+   the block in the first cycle in which ``ll_cr_resync`` is high at the port,
+   and sends that view as returns for every VC and class. A return presented
+   in that first cycle is part of the re-send, and every return from that
+   cycle on is counted.
 3. It pulses ``ll_cr_resync_done`` for one cycle, with or after the last of
    these returns, which counts.
 4. ``ll_cr_resync`` falls in the next cycle, and picks start.
