@@ -1,0 +1,64 @@
+# txsched placement
+
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir settings.tcl]
+
+read_libraries
+read_stage_input
+read_sdc [env_required TXS_SDC]
+apply_timing_settings
+set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${clock_layer_min}-${clock_layer_max}
+
+# Place globally, with timing
+# scan_en stays untouched here and gets its own tree once the chains are known.
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+global_placement -timing_driven -routability_driven -density $place_density
+
+# Stitch the chains on the first placement, then buffer scan_en
+source [file join $flow_dir scan_stitch.tcl]
+unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
+source [file join $flow_dir scan_enable.tcl]
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+
+# Repair setup against the ideal clocks
+# The worst paths are deep logic (the calendar's free-node search, the pick
+# loop, the completer's deadline compare), which sizing and threshold swaps
+# shorten before the tree is built.
+repair_timing -setup -repair_tns 100
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing in the flow's mode
+estimate_parasitics -placement
+set report [file join $out_dir place_timing.rpt]
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap fanout} -digits 3 > $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $out_dir place_drv.rpt]
+report_design_area
+puts "Wrote $report"
+
+# Count the share of SLVT cells
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+puts [format "SLVT cells: %d of %d, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+save_stage placed

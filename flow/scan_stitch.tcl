@@ -1,0 +1,254 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+
+# Trace a clock pin back through buffers, inverters and clock gates to the
+# cell or port that roots its tree
+set clock_roots [dict create]
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  set visited {}
+  while {$net ne "NULL"} {
+    set net_name [$net getName]
+    if {[dict exists $::clock_roots $net_name]} {
+      set root [dict get $::clock_roots $net_name]
+      break
+    }
+    lappend visited $net_name
+    set root ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set root "port:[$bterm getName]"
+      }
+    }
+    if {$root ne ""} {
+      break
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      set root "undriven"
+      break
+    }
+    set inst [$driver getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master_name]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^ICG} $master_name]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set root [$inst getName]
+      break
+    }
+  }
+  if {$net eq "NULL"} {
+    set root "unclocked"
+  }
+  foreach name $visited {
+    dict set ::clock_roots $name $root
+  }
+  return $root
+}
+
+# Find where a flop's data comes from, through buffers and inverters
+proc data_source {inst} {
+  set net [[$inst findITerm D] getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 8} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return "port:[$bterm getName]"
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set master [$driver getMaster]
+    if {[regexp {^(BUF|HB|INV)} [$master getName]]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[$master isSequential] && [$driver findITerm CLK] ne "NULL"} {
+      return "clock:[clock_root [$driver findITerm CLK]]"
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Group the scan flops by clock tree
+# A flop is the first stage of a synchronizer when its data comes straight
+# from another tree or from an asynchronous port.
+set groups [dict create]
+set first_stages [dict create]
+set flop_count 0
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  lassign [$inst getLocation] x y
+  dict lappend groups $root [list $inst $x $y]
+  set source [data_source $inst]
+  if {[string match clock:* $source] && $source ne "clock:$root"} {
+    dict set first_stages [$inst getName] 1
+  }
+  if {[string match port:* $source] && [string range $source 5 end] in $scan_async_ports} {
+    dict set first_stages [$inst getName] 1
+  }
+  incr flop_count
+}
+puts "Scan stitch: $flop_count scan flops on [dict size $groups] clock trees, [dict size $first_stages] synchronizer first stages"
+# Stitch an oversized netlist all the same, so that the layout can go on,
+# and leave the chain lengths to the floorplan check.
+if {$flop_count > $scan_chain_count * $scan_chain_max} {
+  puts "Warning: $flop_count scan flops do not fit in $scan_chain_count chains of $scan_chain_max"
+}
+
+# Share the chains among the trees by flop count, at least one each
+set shares [dict create]
+set remainders {}
+set assigned 0
+dict for {root flops} $groups {
+  set exact [expr {double($scan_chain_count) * [llength $flops] / $flop_count}]
+  set share [expr {max(1, int(floor($exact)))}]
+  dict set shares $root $share
+  incr assigned $share
+  lappend remainders [list $root [expr {$exact - floor($exact)}]]
+}
+foreach entry [lsort -real -decreasing -index 1 $remainders] {
+  if {$assigned >= $scan_chain_count} {
+    break
+  }
+  dict incr shares [lindex $entry 0]
+  incr assigned
+}
+if {$assigned > $scan_chain_count} {
+  puts stderr "Error: [dict size $groups] clock trees need more than $scan_chain_count chains"
+  exit 1
+}
+
+# Order each tree's flops into chains by location
+# Flops are cut into vertical stripes of equal count, and each chain runs up
+# the west half of its stripe and back down the east half, so that both ends
+# lie near the scan ports on the south edge.
+set chains {}
+dict for {root flops} $groups {
+  set share [dict get $shares $root]
+  set by_x [lsort -integer -index 1 $flops]
+  set total [llength $by_x]
+  for {set stripe 0} {$stripe < $share} {incr stripe} {
+    set first [expr {$stripe * $total / $share}]
+    set last [expr {($stripe + 1) * $total / $share - 1}]
+    set members [lrange $by_x $first $last]
+    set half [expr {[llength $members] / 2}]
+    set up [lsort -integer -index 2 [lrange $members 0 [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $members $half end]]
+    set order {}
+    foreach entry [concat $up $down] {
+      lappend order [lindex $entry 0]
+    }
+    set mean_x [expr {([lindex $members 0 1] + [lindex $members end 1]) / 2}]
+    lappend chains [list $mean_x $root $order]
+  }
+}
+set chains [lsort -integer -index 0 $chains]
+
+# Keep a synchronizer's first stage off the end of a chain
+proc move_first_stage_from_end {order} {
+  set last [expr {[llength $order] - 1}]
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {![dict exists $::first_stages [[lindex $order $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    puts stderr "Error: a chain holds only synchronizer first stages"
+    exit 1
+  }
+  if {$index != $last} {
+    set flop [lindex $order $index]
+    set order [lreplace $order $index $index]
+    lappend order $flop
+  }
+  return $order
+}
+
+# Find or make the net on a flop's QN
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# Free a scan output from the tie cell that held it low
+proc release_port {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    return
+  }
+  $bterm disconnect
+  set loads 0
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    foreach driver $drivers {
+      if {[string match TIE* [[$driver getMaster] getName]]} {
+        odb::dbInst_destroy $driver
+      }
+    }
+    odb::dbNet_destroy $net
+  }
+}
+
+# Stitch
+set index 0
+foreach chain $chains {
+  lassign $chain mean_x root order
+  set order [move_first_stage_from_end $order]
+  if {[llength $order] > $scan_chain_max} {
+    puts "Warning: chain $index holds [llength $order] flops"
+  }
+
+  set in_port [$block findBTerm "scan_in\[$index\]"]
+  set out_port [$block findBTerm "scan_out\[$index\]"]
+  if {$in_port eq "NULL" || $out_port eq "NULL"} {
+    puts stderr "Error: ports scan_in\[$index\] and scan_out\[$index\] are missing"
+    exit 1
+  }
+  set net [$in_port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $in_port connect $net
+  }
+  foreach flop $order {
+    [$flop findITerm SI] connect $net
+    set net [output_net $flop]
+  }
+  release_port $out_port
+  $out_port connect $net
+
+  puts [format "Scan chain %2d: %4d flops on %s, from %s to %s" $index [llength $order] $root \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  incr index
+}

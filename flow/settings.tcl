@@ -1,0 +1,154 @@
+# txsched layout settings
+
+# Run environment
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc env_required {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts stderr "Error: environment variable $name is not set"
+    exit 1
+  }
+  return $::env($name)
+}
+
+set design_top txsched
+set threads [env_or TXS_THREADS 4]
+set out_dir [env_or TXS_OUT_DIR .]
+file mkdir $out_dir
+set_thread_count $threads
+
+# Platform
+set platform_dir [env_or TXS_PLATFORM_DIR [file join [env_or FLOW_HOME /opt/orfs/flow] platforms asap7]]
+set lef_dir [file join $platform_dir lef]
+set lib_dir [file join $platform_dir lib NLDM]
+set tech_lef [file join $lef_dir asap7_tech_1x_201209.lef]
+set macro_masters {fakeram_256x128 fakeregfile_128x64}
+set site_name asap7sc7p5t
+
+# Threshold flavours: RVT is always read, since taps, fill and the scan
+# flops' default come from it. Others follow the cells of the stage's input.
+set vt_tags {R}
+foreach source {TXS_NETLIST TXS_IN_DB TXS_IN_DEF} {
+  if {[info exists ::env($source)] && [file exists $::env($source)]} {
+    set handle [open $::env($source) rb]
+    set text [read $handle]
+    close $handle
+    foreach tag {L SL} {
+      if {[string first "_ASAP7_75t_${tag}\0" $text] >= 0 || [regexp "_ASAP7_75t_${tag}\[ \t\n(\]" $text]} {
+        lappend vt_tags $tag
+      }
+    }
+    unset text
+    break
+  }
+}
+
+# Libraries at SS, 0.63 V, 100 C
+proc liberty_files {tag} {
+  set vt [string map {R RVT L LVT SL SLVT} $tag]
+  set dir $::lib_dir
+  return [list \
+    $dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+
+proc read_libraries {} {
+  read_lef $::tech_lef
+  foreach tag $::vt_tags {
+    read_lef [file join $::lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
+  }
+  foreach macro $::macro_masters {
+    read_lef [file join $::lef_dir $macro.lef]
+  }
+  foreach tag $::vt_tags {
+    foreach lib [liberty_files $tag] {
+      read_liberty $lib
+    }
+  }
+  foreach macro $::macro_masters {
+    read_liberty [file join $::lib_dir $macro.lib]
+  }
+}
+
+# Timing
+# The mode constraints carry the 5% derate and the macros' extra 10%, so
+# the flow adds only wire estimates here. Clock wires are estimated on M5,
+# where the trunk will run, because the platform's clock figure is nearly three
+# times M5's resistance.
+proc apply_timing_settings {} {
+  source [file join $::platform_dir setRC.tcl]
+  set_wire_rc -clock -layer M5
+  set_dont_use $::dont_use_cells
+}
+
+# Cells the optimizer must not pick
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* ICG* SDFL*}
+
+# Floorplan
+set target_utilization [env_or TXS_UTILIZATION 0.52]
+set aspect_ratio 1.6
+set row_height 0.270
+set site_width 0.054
+set core_margin_x 2.160
+set core_margin_y 2.160
+set macro_halo_x 3.0
+set macro_halo_y 2.0
+set pattern_channel 14.0
+set script_channel 12.0
+set macro_stack_gap 4.0
+set east_strip 20.0
+set west_strip 6.0
+set north_margin 4.0
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+
+# Routing layers
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min M4
+set clock_layer_max M7
+set supply_layer_max M9
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+
+# Every third M7 track stays free for the host buses of the top.
+set reserved_layer M7
+set reserved_track_step 3
+set reserved_track_phase 0
+
+# Placement
+set place_density [env_or TXS_PLACE_DENSITY 0.55]
+
+# Scan
+set scan_chain_count 16
+set scan_chain_max 800
+set scan_async_ports {ll_rate64}
+set scan_buffer_leaf BUFx4_ASAP7_75t_R
+set scan_buffer_trunk BUFx8_ASAP7_75t_R
+set scan_tree_fanout 24
+
+# Stage input and output
+proc read_stage_input {} {
+  set input [env_required TXS_IN_DB]
+  if {[file extension $input] eq ".def"} {
+    read_def $input
+  } else {
+    read_db $input
+  }
+}
+
+proc save_stage {stage} {
+  set base [file join $::out_dir $::design_top]
+  write_db $base.odb
+  write_def $base.def
+  write_verilog $base.v
+  puts "Saved the $stage stage as $base.odb, .def and .v"
+}
