@@ -1,0 +1,18 @@
+# Tools and their command lines
+
+THREADS ?= 8
+
+# synthesis: tools/synth.tcl reads SYNTH_FILES, SYNTH_SDC, SYNTH_OUT and THREADS
+SYNTH = gatesyn tools/synth.tcl
+
+# place and route: runs one stage script to its end
+PNR = laypnr -no_splash -threads $(THREADS) -exit
+
+# simulation: compiles and runs a file list in four states
+SIM = poppy sim --threads $(THREADS)
+
+# equivalence of a netlist with the RTL: tools/equiv.py NETLIST WORK_FOLDER
+EQUIV = python3 tools/equiv.py --threads $(THREADS)
+
+# versions, so that a new tool reruns the stages it drives
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1 | head -1; laypnr --version 2>&1 | head -1; eqcheck --version 2>&1 | head -1)
