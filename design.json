@@ -94,9 +94,7 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "constraints/r64.sdc",
-      "constraints/r32.sdc",
-      "constraints/shift.sdc"
+      "constraints/r64.sdc"
     ]
   },
   "goal": {

@@ -164,6 +164,18 @@ dict for {root flops} $groups {
 }
 set chains [lsort -integer -index 0 $chains]
 
+# Give the APB domain the last chains, which the constraints time on apb_clk
+set core_chains {}
+set apb_chains {}
+foreach chain $chains {
+  if {[string match u_apb_clock_mux.* [lindex $chain 1]]} {
+    lappend apb_chains $chain
+  } else {
+    lappend core_chains $chain
+  }
+}
+set chains [concat $core_chains $apb_chains]
+
 # Keep a synchronizer's first stage off the end of a chain
 proc move_first_stage_from_end {order} {
   set last [expr {[llength $order] - 1}]

@@ -9,6 +9,7 @@ module reset_sync (
 
   logic stage1_n;
   logic released;
+  logic functional;
 
   // Assert at once and release on the second edge. The first stage holds its
   // complement on QN, so each stage can feed the next without an inverter.
@@ -28,7 +29,20 @@ module reset_sync (
     .CLK    (clk)
   );
 
-  // bypass in scan mode
-  assign rst_sync_n = scan_mode ? arst_n : released;
+  // Bypass the chain in scan mode with kit cells. A behavioural mux here is
+  // merged into the reset logic behind it, which leaves the raw reset on
+  // every core register that has one.
+  INVx1_ASAP7_75t_R u_select_inv (
+    .Y (functional),
+    .A (scan_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .Y  (rst_sync_n),
+    .A1 (arst_n),
+    .A2 (scan_mode),
+    .B1 (released),
+    .B2 (functional)
+  );
 
 endmodule

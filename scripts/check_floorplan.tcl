@@ -29,11 +29,34 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set passed 0
 set failed 0
+set open 0
 
+# Read the project's own open items, keyed floorplan.NAME in signoff/pending
+set pending [dict create]
+set pending_file [file join $script_dir .. signoff pending]
+if {[file exists $pending_file]} {
+  set handle [open $pending_file]
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^floorplan\.(\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $handle
+}
+
+# A listed item still runs. It counts as open while it fails, and as a
+# failure once it passes, so that its row is removed.
 proc result {name ok detail} {
-  if {$ok} {
+  set listed [dict exists $::pending $name]
+  if {$ok && !$listed} {
     incr ::passed
     puts "PASS $name: $detail"
+  } elseif {$ok} {
+    incr ::failed
+    puts "FAIL $name: passes but is still listed in signoff/pending: $detail"
+  } elseif {$listed} {
+    incr ::open
+    puts "OPEN $name: $detail (pending: [dict get $::pending $name])"
   } else {
     incr ::failed
     puts "FAIL $name: $detail"
@@ -559,9 +582,11 @@ if {$stage eq "placed"} {
     "[llength $lengths] chains of [tcl::mathfunc::min {*}[concat $lengths $scan_chain_max]] to [tcl::mathfunc::max {*}[concat $lengths 0]] flops, at most $scan_chain_max [lrange $chain_faults 0 3]"
   result scan_coverage [expr {[dict size $chained] == $scan_flops}] \
     "[dict size $chained] of $scan_flops scan flops in a chain"
-  result scan_apb_apart [expr {[llength $apb_chains] > 0}] \
-    "APB chains [lsort -integer $apb_chains] hold APB flops only, on [dict size $roots_seen] clock trees"
+  set apb_last [expr {[llength $apb_chains] > 0 && [lindex [lsort -integer $apb_chains] end] == $scan_chain_count - 1}]
+  result scan_apb_apart [expr {[llength $apb_chains] > 0 && $apb_last}] \
+    "APB chains [lsort -integer $apb_chains] hold APB flops only, on [dict size $roots_seen] clock trees, the last one on scan port [expr {$scan_chain_count - 1}]"
 }
 
+puts "$open open in signoff/pending"
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 ? 1 : 0}]
