@@ -408,7 +408,7 @@ TLP of two beats cannot follow another two-beat TLP without a one-cycle gap, so
 a stream of two-beat TLPs fills two thirds of the beats. Every other length
 runs without gaps.
 
-**Window.** The window has ``WINDOW_ENTRIES`` entries (16, legal 8 to 24). Each
+**Window.** The window has ``WINDOW_ENTRIES`` entries (11, legal 8 to 24). Each
 source has one reserved entry and holds at most 1 + (``WINDOW_ENTRIES`` - 6) / 2
 entries. Up to two entries enter a cycle, round-robin over the sources that
 offer. Slot 0 takes the oldest eligible entry and slot 1 the oldest other

@@ -3,7 +3,7 @@
 module txsched
   import txsched_pkg::*;
 #(
-  parameter int WINDOW_ENTRIES = 16
+  parameter int WINDOW_ENTRIES = 11
 ) (
   // clocks and resets
   input  logic         tx64_clk,
