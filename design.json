@@ -66,8 +66,21 @@
       "tb/txsched_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": 30,
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/reset_core",
+      "tests/cases/reset_apb",
+      "tests/cases/credits",
+      "tests/cases/calendar",
+      "tests/cases/completer",
+      "tests/cases/host_load",
+      "tests/cases/rate_switch",
+      "tests/cases/ordering",
+      "tests/cases/offsets",
+      "tests/cases/registers",
+      "tests/cases/stalls"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

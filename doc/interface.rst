@@ -415,7 +415,9 @@ offer. Slot 0 takes the oldest eligible entry and slot 1 the oldest other
 eligible entry that fits after slot 0, never a second TLP with payload. An
 entry is eligible when no older entry blocks it by the order rule, its credits
 and the replay space allow it, the data lane is free for a TLP with payload,
-and no resync or output stall is active.
+and no resync or output stall is active. A source that holds its full share
+keeps its later TLPs outside the window, so a posted TLP can pass a blocked
+request of its own source only once it has entered the window.
 
 **Credits.** A TLP with p DW of payload costs one header credit, ceil(p / 4)
 data credits and 1 + ceil(p / 4) units of replay space.
@@ -640,6 +642,7 @@ Registers
 Registers are 32 bits wide at byte addresses. They live in the core domain, so
 a core reset returns them to their reset values and an APB reset leaves them
 alone. An undefined address completes with ``apb_pslverr`` = 1 and reads 0.
+Reserved bits of a defined register read 0 and ignore writes.
 Writes to read-only registers are ignored without error.
 
 .. list-table::
