@@ -11,7 +11,7 @@ SIGNOFF_CHECKS ?= lock,design,bench
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: all synth floorplan place cts route final check-floorplan equiv early bench model ci signoff handoff clean FORCE
+.PHONY: picture all synth floorplan place cts route final check-floorplan equiv early bench model ci signoff handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -110,3 +110,10 @@ clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final $(BUILD)/equiv $(BUILD)/signoff
 
 FORCE:
+
+# layout picture for the README, made from the placed design
+picture: $(BUILD)/place/$(TOP).def
+	@echo "picture: $<"
+	TXS_IN_DEF=$< TXS_IMAGE=$(BUILD)/place/$(TOP)_placed.png QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1 || { tail -20 $(BUILD)/place/picture.log; exit 1; }
+	convert $(BUILD)/place/$(TOP)_placed.png -resize 400x -colors 32 -strip PNG8:doc/images/$(TOP)_placed_small.png
