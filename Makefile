@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/config.mk
+include scripts/checks.mk
 
 BUILD ?= build
 TOP := txsched
@@ -96,7 +97,7 @@ model:
 	formal/run_models.sh
 
 # what CI runs on every landing
-ci: bench place equiv early check-floorplan
+ci: bench place equiv early check-floorplan scan-flush reset-x
 
 # the whole flow to GDS, then sign-off
 signoff: final

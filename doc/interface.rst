@@ -574,7 +574,7 @@ the last few cycles before the reset may be lost or half written. Reload it.
 After ``core_rst_n`` rises the clock restarts within a few PLL cycles and the
 core's synchronous resets see at least two edges. ``ll_cr_resync`` rises in
 the first cycle after the reset ends, and ``sl_ready`` and ``ll_rx_ready`` rise
-with it. Credit returns presented before that rise are ignored. An APB access
+one cycle later. Credit returns presented before that rise are ignored. An APB access
 that starts 50 ns or more after ``core_rst_n`` rises completes normally, and
 one that starts earlier may still end with ``apb_pslverr`` = 1.
 

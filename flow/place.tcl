@@ -61,4 +61,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "SLVT cells: %d of %d, %.1f%%" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
+# Connect the supplies of the cells that stitching and repair added
+global_connect
+
 save_stage placed

@@ -234,6 +234,13 @@ proc release_port {bterm} {
 }
 
 # Stitch
+set db [ord::get_db]
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_mode_net eq "NULL"} {
+  puts stderr "Error: port scan_mode drives no net"
+  exit 1
+}
 set index 0
 foreach chain $chains {
   lassign $chain mean_x root order
@@ -257,8 +264,17 @@ foreach chain $chains {
     [$flop findITerm SI] connect $net
     set net [output_net $flop]
   }
+  # Gate the chain's end with scan_mode, so that scan_out stays low in the
+  # functional modes while the last flop of a chain may hold an unknown value.
+  set gate [odb::dbInst_create $block [$db findMaster $scan_out_gate] "scan_out_gate_$index"]
+  $gate setLocation {*}[[lindex $order end] getLocation]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $scan_mode_net
   release_port $out_port
-  $out_port connect $net
+  set out_net [odb::dbNet_create $block "scan_out_gated_$index"]
+  [$gate findITerm Y] connect $out_net
+  $out_port connect $out_net
 
   puts [format "Scan chain %2d: %4d flops on %s, from %s to %s" $index [llength $order] $root \
     [[lindex $order 0] getName] [[lindex $order end] getName]]
