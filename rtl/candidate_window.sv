@@ -122,10 +122,13 @@ module candidate_window
   logic [2:0] last_grant;
   logic       any_grant;
 
+  // Select sources by a one-hot mask rather than an index, because rr_q has
+  // codes 6 and 7 that never occur and an index would read past the vector.
   always_comb begin
     logic found0;
     logic found1;
     logic [2:0] s;
+    logic [5:0] one;
     grant0 = '0;
     grant1 = '0;
     found0 = 1'b0;
@@ -133,12 +136,13 @@ module candidate_window
     last_grant = rr_q;
     for (int k = 0; k < 6; k++) begin
       s = 3'((int'(rr_q) + k) % 6);
-      if (!found0 && elig_first[s]) begin
-        grant0[s] = 1'b1;
+      one = 6'd1 << s;
+      if (!found0 && |(elig_first & one)) begin
+        grant0 = one;
         found0 = 1'b1;
         last_grant = s;
-      end else if (found0 && !found1 && elig_second[s]) begin
-        grant1[s] = 1'b1;
+      end else if (found0 && !found1 && |(elig_second & one)) begin
+        grant1 = one;
         found1 = 1'b1;
         last_grant = s;
       end
@@ -208,13 +212,16 @@ module candidate_window
 
   // insertion ports
 
-  // order dependence of a new TLP of source s on each entry
+  // Record order dependence on valid entries only. A free entry still holds
+  // its last TLP, and when port 0 refills it in the same cycle the new entry
+  // is older than the one on port 1, so a stale match would block port 1's
+  // TLP behind another source.
   logic [N-1:0] src_dep [6];
 
   always_comb begin
     for (int s = 0; s < 6; s++) begin
       for (int i = 0; i < N; i++) begin
-        src_dep[s][i] = ent_src[i] == 3'(s) && ent_vc[i] == src_tlp[s].vc && (ent_cls[i] == CLS_P || ent_cls[i] == src_tlp[s].cls);
+        src_dep[s][i] = valid_q[i] && ent_src[i] == 3'(s) && ent_vc[i] == src_tlp[s].vc && (ent_cls[i] == CLS_P || ent_cls[i] == src_tlp[s].cls);
       end
     end
   end
@@ -574,6 +581,20 @@ module candidate_window
       assert ($countones(slot0) <= 1 && $countones(slot1) <= 1) else $error("slot select not one-hot");
       assert ($countones((slot0 | slot1) & ent_pay) <= 1) else $error("two payload TLPs in one pick");
       assert ((ins_we & valid_q) == '0) else $error("insertion into a valid entry");
+      assert (rr_q < 3'd6) else $error("round-robin pointer out of range");
+    end
+  end
+
+  // check that order dependence stays inside one source and VC
+  for (genvar e = 0; e < N; e++) begin : g_dep_check
+    for (genvar i = 0; i < N; i++) begin : g_other
+      if (i != e) begin : g_pair
+        always_ff @(posedge clk) begin
+          if (rst_n && valid_q[e] && valid_q[i] && ent_dep[e][i] && older[i][e]) begin
+            assert (ent_src[i] == ent_src[e] && ent_vc[i] == ent_vc[e]) else $error("entry %0d depends on entry %0d of another stream", e, i);
+          end
+        end
+      end
     end
   end
 

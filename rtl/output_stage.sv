@@ -11,6 +11,7 @@ module output_stage (
   input  logic [511:0] beat,
   input  logic         beat_last,
   output logic         stall_q,
+  output logic         full_q,
 
   output logic         ll_tx_valid,
   output logic [1:0]   ll_tx_hdr_valid,
@@ -98,15 +99,20 @@ module output_stage (
     end
   end
 
-  // Stall the sources while two or more entries are held. One transfer
-  // picked before the stall was seen still fits in the third entry.
+  // Stall the window while two or more entries are held, because a header
+  // picked before the stall was seen still needs the third entry. The beat
+  // pipeline stops only while all three are held. Stopping it earlier lets
+  // the port run dry while a beat waits, and the beat then falls behind its
+  // header.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       v_q <= '0;
       stall_q <= 1'b0;
+      full_q <= 1'b0;
     end else begin
       v_q <= v_next;
       stall_q <= v_next[1];
+      full_q <= v_next[2];
     end
   end
 

@@ -80,7 +80,7 @@ module packer
   logic       b_valid_q;
   logic       b_last_q;
 
-  logic       freeze_q;
+  logic       out_full;
   logic       b_push;
   logic       b_free;
   logic       w_move;
@@ -102,20 +102,12 @@ module packer
   logic       arm_set;
   logic [3:0] throttle_q;
 
-  // The read pipeline stops one cycle after the window does, so the pick
-  // already in flight joins the beat of that cycle in one transfer. No
-  // header can then enter the output between a header and its first beat
-  // while the beat waits.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      freeze_q <= 1'b0;
-    end else begin
-      freeze_q <= out_stall;
-    end
-  end
-
-  assign b_push = b_valid_q && !freeze_q;
-  assign b_free = !b_valid_q || !freeze_q;
+  // The beat register waits only while the output holds three transfers.
+  // A header enters only when at most one was held in the cycle before, so
+  // the two never contend for the last entry, and the pipeline never waits
+  // in the two cycles after a pick.
+  assign b_push = b_valid_q && !out_full;
+  assign b_free = !b_valid_q || !out_full;
   assign w_move = w_valid_q && b_free;
   assign w_free = !w_valid_q || b_free;
   assign m_move = m_valid_q && m_ok_q && w_free;
@@ -250,17 +242,17 @@ module packer
 
   // A payload TLP picked in the next cycle must issue its first beat two
   // cycles after that. Its predecessors have those two issue slots, less a
-  // scheduled write or a frozen pipeline in either, and a payload TLP picked
-  // this cycle, unseen here, may take one of them. The window adds the rule
-  // for multi-beat picks. The second slot is never frozen when that pick
-  // happens, because the window sees the same stall one cycle earlier.
+  // scheduled write in either, and a payload TLP picked this cycle, unseen
+  // here, may take one of them. The window adds the rule for multi-beat
+  // picks. Neither slot can wait on the output, because a pick needs at most
+  // one held transfer and the beat register waits only at three.
   logic [4:0] remaining;
   logic [4:0] remaining_next;
   logic [5:0] lane_load;
 
   assign remaining = (a_valid_q[0] ? 5'(a_beats_q[0]) : 5'd0) + (a_valid_q[1] ? 5'(a_beats_q[1]) : 5'd0);
   assign remaining_next = remaining - 5'(issue) + (take ? 5'(new_beats) : 5'd0);
-  assign lane_load = 6'(remaining_next) + 6'(lane_free) + 6'(arm1_q) + 6'(arm2_q) + 6'(out_stall);
+  assign lane_load = 6'(remaining_next) + 6'(lane_free) + 6'(arm1_q) + 6'(arm2_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -310,6 +302,7 @@ module packer
     .beat             (beat),
     .beat_last        (b_last_q),
     .stall_q          (out_stall),
+    .full_q           (out_full),
     .ll_tx_valid      (ll_tx_valid_int),
     .ll_tx_hdr_valid  (ll_tx_hdr_valid),
     .ll_tx_hdr0       (ll_tx_hdr0),

@@ -243,10 +243,20 @@ module script_engine
     assign ctl[e] = ctl_q;
   end
 
-  // decode the head descriptor
-  assign head_ready = entry_ready[rd_ptr];
-  assign head_tmpl = tmpl[rd_ptr];
-  assign head_ctl = ctl[rd_ptr];
+  // Select the head descriptor by compare, because rd_ptr has a code 3 that
+  // never occurs and an index would read past the three entries.
+  always_comb begin
+    head_ready = entry_ready[0];
+    head_tmpl = tmpl[0];
+    head_ctl = ctl[0];
+    for (int e = 1; e < ENTRIES; e++) begin
+      if (rd_ptr == 2'(e)) begin
+        head_ready = entry_ready[e];
+        head_tmpl = tmpl[e];
+        head_ctl = ctl[e];
+      end
+    end
+  end
 
   assign has_data = head_tmpl[126];
   assign four_dw = head_tmpl[125];
@@ -377,6 +387,8 @@ module script_engine
       else $error("engine %0d: prefetch buffer overrun", ENGINE);
       assert (!(write_first && fetch_second))
       else $error("engine %0d: host write inside a fetch", ENGINE);
+      assert (rd_ptr < 2'(ENTRIES) && wr_ptr < 2'(ENTRIES))
+      else $error("engine %0d: buffer pointer out of range", ENGINE);
     end
   end
 
