@@ -208,5 +208,7 @@ netlist that does not exist yet.
        against ``STAT_PAT_STALL``
 
 ``+test=stalls`` holds ``ll_tx_ready`` low with headers sent ahead of their
-beats, so that only the skid select and one registered stall see it. The
+beats. ``ll_tx_ready`` reaches only the skid select and two registered flags
+taken from the skid's next state: two entries held, which stops picks, and
+three held, which stops the beat pipeline. The
 protocol models are described in :doc:`protocol_models`.
