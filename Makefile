@@ -7,7 +7,7 @@ include scripts/checks.mk
 BUILD ?= build
 TOP := txsched
 CONFIG := signoff/$(TOP).toml
-SIGNOFF_CHECKS ?= lock,design,bench
+SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -94,7 +94,7 @@ bench:
 	signoff run $(CONFIG) --only $(SIGNOFF_CHECKS) --out $(BUILD)/signoff/bench -j $(THREADS)
 
 model:
-	formal/run_models.sh
+	FORMAL_BUILD=$(BUILD)/formal formal/run_models.sh
 
 # what CI runs on every landing
 ci: bench place equiv early check-floorplan scan-flush reset-x

@@ -77,8 +77,9 @@ netlist that does not exist yet.
        SS), and a two-cycle exact compare overspends near exhaustion.
      - medium
      - Flags registered from the counts at four maximum TLPs, exact compare
-       below them, a VC and class blocked for the cycle after its pick.
-     - Placed timing of the loop at SS (not yet run), ``+test=credits`` at
+       below them, a VC and class blocked for the two cycles after its pick.
+     - Placed timing of the loop at SS (run ``place-w11``, r64 +36.9 ps with
+       ideal clocks), ``+test=credits`` at
        exhaustion, and ``formal/pick_pipeline.m``
    * - R9
      - The core clock stops in reset, so synchronously reset handshake outputs
@@ -113,8 +114,8 @@ netlist that does not exist yet.
      - Combining gate chosen for matched rise and fall (``AO221x1``, 64 branch
        on A2, in SLVT). The limit is kept, and a measured shortfall is listed
        with its figure.
-     - ``tests/rate_switch_tb.sv`` on the routed netlist with SS and FF
-       delays, both phases reported (not yet run)
+     - ``make rate-switch`` on the RTL (500 ps high and low). On the routed
+       netlist with SS and FF delays, both phases reported (not yet run)
    * - R13
      - The 350 ps insertion limit has no margin, with 330 um to the far corners
        and 320 to 380 ps at SS by stage.
@@ -137,8 +138,8 @@ netlist that does not exist yet.
      - medium
      - No clock groups. A maximum delay ignoring clock latency and a hold false
        path for each crossing, each with a written reason.
-     - ``signoff run --early`` and the sign-off command's crossing check (not
-       yet run)
+     - ``signoff run --early`` on the placed layout (passes in all three
+       modes) and the sign-off command's crossing check
    * - R16
      - Index FIFOs for 128 requests per class need about 7,000 flops, and a
        shorter response time mid-traffic breaks the arrival order.
@@ -150,15 +151,18 @@ netlist that does not exist yet.
    * - R17
      - Sixteen chains of 650 hold fewer flops than the listed state.
      - low
-     - Sixteen balanced chains whose length is set from the synthesized flop
-       count.
-     - The project's scan shift simulation through every chain (not yet run)
+     - Sixteen chains of at most 800 flops. The design holds 15,368 scan flops
+       at 11 window entries, so the chains hold up to 1,020 and the item stays
+       open.
+     - ``make scan-flush`` through every chain of the placed netlist (17
+       passed) and the floorplan check's chain item (open)
    * - R18
      - M5 is vertical, so only M6 can cross the outer pattern column.
      - low
      - Plan corrected.
-     - The project's floorplan script, and the congestion map at global route
-       in the first full run (not yet run)
+     - The floorplan check (M6 channels of 12.3 um over the pattern store),
+       and global routing of the placed design without overflow (layout run
+       ``real4``)
    * - S1
      - Two picks of different VCs or classes each pass their own check and
        together overrun the shared replay space.
