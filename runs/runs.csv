@@ -4,3 +4,6 @@ real1,2026-12-22,first full RTL at 16 entries,placement,-349.3,-23869,,,,,no set
 real4,2026-12-22,first full RTL at 16 entries,placement,26.6,0,,0 (global route trial),,,repair by sizing and Vt swap; r32 +482 ps; SLVT 11.0%
 synth-w11,2026-12-22,a27958d,synthesis,1,,,,,9297,65045 cells; estimate with wires
 place-w11,2026-12-22,a27958d,placement,36.9,0,,,,11476,utilization 52.0% at floorplan and 53.8% placed; core 168.4 x 269.5 um
+first-route,2026-12-22,4ceb1e3 (16 entries),final,-2.4,-8.6,6.9,0,254,13095,first routed layout; r64 repaired alone; insertion 360 ps at SS over the 350 ps limit; trunk repeater at the core centre
+full-flow,2026-12-22,eef17e7,final,22.8,0,-96.2 (shift; r64 -2.3 at sign-off FF),0,1778,11948,tree 327 ps and 36 ps skew at SS; markers at every register file pin edge; sign-off slack and electrical fail (shift hold; port buffers)
+place-ci,2026-12-22,5545167,placement,67.9,0,,,,11546,r32 +505.0 ps; SLVT 6.5% of 72631 cells; core 168.5 x 269.7 um at 51.99%; the CI flow of a clean clone
