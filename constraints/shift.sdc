@@ -85,14 +85,22 @@ set_false_path -hold -from [get_ports ll_rate64] -to [get_pins u_clock_mux.u_en3
 set_max_delay -ignore_clock_latency 10000 -from [get_ports ll_rate64] -to [get_pins u_rate_ctrl.u_sync_rate.meta_q*/D]
 set_false_path -hold -from [get_ports ll_rate64] -to [get_pins u_rate_ctrl.u_sync_rate.meta_q*/D]
 
-# The request mux (rate select, its release flag and the reset on scan_clk)
-# and the other branch's enable reach the first stage of each branch enable
-# synchronizer. Bound them to one period of that branch, as ll_rate64.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks {scan_clk tx32_clk}] -to [get_pins u_clock_mux.u_en64_meta/D]
-set_false_path -hold -from [get_clocks {scan_clk tx32_clk}] -to [get_pins u_clock_mux.u_en64_meta/D]
+# The other branch's enable reaches the first stage of each branch enable
+# synchronizer. Bound it to one period of that branch, as ll_rate64.
+set_max_delay -ignore_clock_latency 1000 -from [get_clocks tx32_clk] -to [get_pins u_clock_mux.u_en64_meta/D]
+set_false_path -hold -from [get_clocks tx32_clk] -to [get_pins u_clock_mux.u_en64_meta/D]
 # the same into the 32 branch synchronizer
-set_max_delay -ignore_clock_latency 2000 -from [get_clocks {scan_clk tx64_clk}] -to [get_pins u_clock_mux.u_en32_meta/D]
-set_false_path -hold -from [get_clocks {scan_clk tx64_clk}] -to [get_pins u_clock_mux.u_en32_meta/D]
+set_max_delay -ignore_clock_latency 2000 -from [get_clocks tx64_clk] -to [get_pins u_clock_mux.u_en32_meta/D]
+set_false_path -hold -from [get_clocks tx64_clk] -to [get_pins u_clock_mux.u_en32_meta/D]
+# The request mux (rate select, its release flag, and core_rst_n through the
+# reset bypass) reaches the same first stages from scan_clk. Its ports arrive
+# up to 4 ns after scan_clk in this mode, so the bound is that delay plus one
+# period of the capturing branch.
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks scan_clk] -to [get_pins u_clock_mux.u_en64_meta/D]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_pins u_clock_mux.u_en64_meta/D]
+# the same into the 32 branch synchronizer
+set_max_delay -ignore_clock_latency 6000 -from [get_clocks scan_clk] -to [get_pins u_clock_mux.u_en32_meta/D]
+set_false_path -hold -from [get_clocks scan_clk] -to [get_pins u_clock_mux.u_en32_meta/D]
 
 # Both branch enables reach the core's status synchronizers in the rate
 # controller. Bound them to one scan_clk period, and leave hold to the
@@ -101,8 +109,9 @@ set_max_delay -ignore_clock_latency 10000 -from [get_cells u_clock_mux.u_en*_syn
 set_false_path -hold -from [get_cells u_clock_mux.u_en*_sync] -to [get_pins u_rate_ctrl.u_sync_run.meta_q*/D]
 
 # core_rst_n asserts the mux enables asynchronously, and they are released in
-# their own clocks. Bound it to one tx64_clk period for recovery, and leave
-# removal to the synchronizers.
+# their own clocks. It arrives up to 4 ns after scan_clk in this mode, so the
+# recovery bound is that delay plus one tx64_clk period. Removal is left to
+# the synchronizers.
 set enable_reset_pins [get_pins {u_clock_mux.u_en*_meta/RESETN u_clock_mux.u_en*_sync/SETN}]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n] -to $enable_reset_pins
+set_max_delay -ignore_clock_latency 5000 -from [get_ports core_rst_n] -to $enable_reset_pins
 set_false_path -hold -from [get_ports core_rst_n] -to $enable_reset_pins
