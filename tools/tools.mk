@@ -5,8 +5,10 @@ THREADS ?= 8
 # synthesis: tools/synth.tcl reads SYNTH_FILES, SYNTH_SDC, SYNTH_OUT and THREADS
 SYNTH = gatesyn tools/synth.tcl
 
-# place and route: runs one stage script to its end
+# place and route: runs one stage script to its end, with the tool's own
+# commands for the flow's hooks
 PNR = laypnr -no_splash -threads $(THREADS) -exit
+export TXS_PNR_HOOKS = tools/laypnr_hooks.tcl
 
 # simulation: compiles and runs a file list in four states
 SIM = poppy sim --threads $(THREADS)
