@@ -19,6 +19,21 @@ source [file join $flow_dir scan_stitch.tcl]
 unset_dont_touch [get_nets -of_objects [get_ports scan_en]]
 source [file join $flow_dir scan_enable.tcl]
 
+# Buffer the ports
+# Sign-off wants a buffer between each port that switches and the logic
+# behind it. buffer_ports leaves out scan_out, which is constant outside
+# shift mode, and the clock inputs, so those get theirs by hand. The clock
+# inputs take a strong SLVT buffer, which counts into the insertion delay.
+buffer_ports
+foreach port [get_ports scan_out*] {
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name port_buffer -net_name port_net
+}
+foreach port [get_ports {tx64_clk tx32_clk scan_clk}] {
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx6f_ASAP7_75t_SL \
+    -buffer_name clock_port_buffer -net_name clock_port_net
+}
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -48,16 +48,16 @@ foreach source {TXS_NETLIST TXS_IN_DB TXS_IN_DEF} {
   }
 }
 
-# Libraries at SS, 0.63 V, 100 C
-proc liberty_files {tag} {
+# Libraries at SS (0.63 V, 100 C) unless FF is asked for
+proc liberty_files {tag {process SS}} {
   set vt [string map {R RVT L LVT SL SLVT} $tag]
   set dir $::lib_dir
   return [list \
-    $dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+    $dir/asap7sc7p5t_AO_${vt}_${process}_nldm_211120.lib.gz \
+    $dir/asap7sc7p5t_INVBUF_${vt}_${process}_nldm_220122.lib.gz \
+    $dir/asap7sc7p5t_OA_${vt}_${process}_nldm_211120.lib.gz \
+    $dir/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz \
+    $dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib]
 }
 
 proc read_libraries {} {
@@ -76,6 +76,112 @@ proc read_libraries {} {
   foreach macro $::macro_masters {
     read_liberty [file join $::lib_dir $macro.lib]
   }
+}
+
+# Libraries at two corners: slow (SS) for setup and fast (FF) for hold
+# The memories have a typical view alone, which serves both corners under the
+# derate of the mode constraints.
+set timing_corners {slow SS fast FF}
+
+proc corner_liberty_files {process} {
+  set files {}
+  foreach tag $::vt_tags {
+    set files [concat $files [liberty_files $tag $process]]
+  }
+  foreach macro $::macro_masters {
+    lappend files [file join $::lib_dir $macro.lib]
+  }
+  return $files
+}
+
+proc read_corner_libraries {} {
+  define_corners {*}[dict keys $::timing_corners]
+  read_lef $::tech_lef
+  foreach tag $::vt_tags {
+    read_lef [file join $::lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
+  }
+  foreach macro $::macro_masters {
+    read_lef [file join $::lef_dir $macro.lef]
+  }
+  dict for {corner process} $::timing_corners {
+    foreach lib [corner_liberty_files $process] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Modes, each timed at both corners, the flow's own mode first
+# Each mode's constraints are read while that mode is current, so that the
+# port budgets find the mean clock arrival of their own mode.
+set timing_modes {r64 r32 shift}
+
+proc read_mode_constraints {} {
+  set flow_sdc [file normalize [env_required TXS_SDC]]
+  set first [file rootname [file tail $flow_sdc]]
+  set modes [concat [list $first] [lsearch -all -inline -not -exact $::timing_modes $first]]
+  foreach mode $modes {
+    set_mode $mode
+    dict for {corner process} $::timing_corners {
+      define_scene ${mode}_$corner -mode $mode -liberty [corner_liberty_files $process]
+    }
+    read_sdc [file join [file dirname $flow_sdc] $mode.sdc]
+  }
+  set_mode $first
+  set ::timing_scenes {}
+  foreach mode $modes {
+    foreach corner [dict keys $::timing_corners] {
+      lappend ::timing_scenes ${mode}_$corner
+    }
+  }
+}
+
+# Worst setup and hold slack of each scene, and the setup TNS of each mode
+proc report_scenes {label} {
+  puts "$label:"
+  foreach scene $::timing_scenes {
+    set line [format "  %-11s" $scene]
+    foreach {side name} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $side -scene $scene -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0]
+      set total 0.0
+      foreach path $paths {
+        set total [expr {$total + [get_property $path slack]}]
+      }
+      set worst [lindex [find_timing_paths -path_delay $side -scene $scene -sort_by_slack] 0]
+      set slack [expr {$worst eq "" ? "none" : [format "%.1f" [get_property $worst slack]]}]
+      append line [format "  %s WNS %8s ps TNS %10.1f ps (%d)" $name $slack $total [llength $paths]]
+    }
+    puts $line
+  }
+}
+
+# Layout tool hooks
+# The defaults keep to OpenROAD's own commands. A tool with commands of its
+# own redefines them in the file that TXS_PNR_HOOKS names.
+set pnr_clock_tree_options {}
+set pnr_extract_options {}
+
+proc pnr_net_layers {net layers} {
+}
+
+proc pnr_detailed_route_options {seconds} {
+  return {}
+}
+
+proc pnr_repair_routed {rules_file hold_margin route_args} {
+  puts "No repair on extracted routes: the repair on global routes stands"
+}
+
+proc pnr_count_markers {report} {
+  return "not counted"
+}
+
+proc pnr_check_wiring {} {
+  return "not checked"
+}
+
+if {[env_or TXS_PNR_HOOKS ""] ne ""} {
+  source $::env(TXS_PNR_HOOKS)
 }
 
 # Timing

@@ -7,3 +7,6 @@ place-w11,2026-12-22,a27958d,placement,36.9,0,,,,11476,utilization 52.0% at floo
 first-route,2026-12-22,4ceb1e3 (16 entries),final,-2.4,-8.6,6.9,0,254,13095,first routed layout; r64 repaired alone; insertion 360 ps at SS over the 350 ps limit; trunk repeater at the core centre
 full-flow,2026-12-22,eef17e7,final,22.8,0,-96.2 (shift; r64 -2.3 at sign-off FF),0,1778,11948,tree 327 ps and 36 ps skew at SS; markers at every register file pin edge; sign-off slack and electrical fail (shift hold; port buffers)
 place-ci,2026-12-22,5545167,placement,67.9,0,,,,11546,r32 +505.0 ps; SLVT 6.5% of 72631 cells; core 168.5 x 269.7 um at 51.99%; the CI flow of a clean clone
+all-modes,2026-12-22,eef17e7,final,-4.4,-11.8,10.6,0,0,12036,every mode repaired at SS and FF; sign-off r64 setup -2.2 ps at one memory input; shift core_rst_n bounds unmet by constraint; insertion 347 ps and skew 64 ps at SS
+memory-clocks,2026-12-22,eef17e7,final,7.2,0,7.8,0,0,12014,all six scenes met in the flow; sign-off fails shift setup -186 ps (constraints changed in 5c72b93) and port buffers on tx64_clk and tx32_clk; insertion 328 ps and skew 28 ps at SS
+slack-electrical,2026-12-22,5c72b93,final,19.9,0,10.5 (sign-off),1 (one M4 gcell before repair),0,12127,sign-off slack and electrical pass (setup +21.5 ps); clock ports buffered; insertion 340 ps and skew 33 ps at SS; tool commands in tools/laypnr_hooks.tcl

@@ -5,8 +5,8 @@ source [file join $script_dir .. flow settings.tcl]
 
 set def_file [env_required TXS_CHECK_DEF]
 set stage [env_or TXS_CHECK_STAGE placed]
-if {$stage ni {floorplan placed}} {
-  puts stderr "Error: TXS_CHECK_STAGE is $stage, not floorplan or placed"
+if {$stage ni {floorplan placed routed}} {
+  puts stderr "Error: TXS_CHECK_STAGE is $stage, not floorplan, placed or routed"
   exit 1
 }
 set utilization_tolerance 1.0
@@ -339,6 +339,34 @@ result routing_layers [expr {[lsearch $layer_order $signal_layer_min] >= 0
     && $supply_layer_max eq "M9"}] \
   "signals on $signal_layer_min to $signal_layer_max, clocks on $clock_layer_min to $clock_layer_max, supply up to $supply_layer_max"
 
+# List the shapes of a routed net's wire: via flag, the layers it touches
+# and its box
+proc wire_shapes {wire} {
+  set shapes {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+        set is_via 1
+      } else {
+        set layers [list [[$shape getTechLayer] getName]]
+        set is_via 0
+      }
+      lappend shapes [list $is_via $layers [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  return $shapes
+}
+
 set high_wires 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -346,8 +374,9 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [lsearch $layer_order [[$shape getTechLayer] getName]] > [lsearch $layer_order M7]} {
+    foreach shape [wire_shapes $wire] {
+      lassign $shape is_via layers
+      if {!$is_via && [lsearch $layer_order [lindex $layers 0]] > [lsearch $layer_order M7]} {
         incr high_wires
       }
     }
@@ -417,6 +446,61 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
   }
 }
 result m7_supply [expr {$supply_on_reserved == 0}] "$supply_on_reserved supply shapes or vias on reserved $reserved_layer tracks"
+
+# Signal wires on reserved M7 tracks
+# Every wire and via that reaches M7 is held against the reserved tracks,
+# its own width included.
+if {$stage eq "routed"} {
+  set reserved_x {}
+  for {set index $reserved_track_phase} {$index < [llength $tracks]} {incr index $reserved_track_step} {
+    lappend reserved_x [lindex $tracks $index]
+  }
+  set reserved_x [lsort -integer $reserved_x]
+  set track_half [expr {[$reserved getWidth] / 2}]
+  proc on_reserved_track {x0 x1} {
+    set low 0
+    set high [expr {[llength $::reserved_x] - 1}]
+    while {$low <= $high} {
+      set middle [expr {($low + $high) / 2}]
+      set x [lindex $::reserved_x $middle]
+      if {$x + $::track_half <= $x0} {
+        set low [expr {$middle + 1}]
+      } elseif {$x - $::track_half >= $x1} {
+        set high [expr {$middle - 1}]
+      } else {
+        return 1
+      }
+    }
+    return 0
+  }
+  set signal_on_reserved 0
+  set m7_shapes 0
+  set offenders {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    foreach shape [wire_shapes $wire] {
+      lassign $shape is_via layers x0 y0 x1 y1
+      if {$reserved_layer ni $layers} {
+        continue
+      }
+      incr m7_shapes
+      if {[on_reserved_track $x0 $x1]} {
+        incr signal_on_reserved
+        if {[llength $offenders] < 4} {
+          lappend offenders [format "%s at x %.3f" [$net getName] [um $x0]]
+        }
+      }
+    }
+  }
+  result m7_signals [expr {$m7_shapes > 0 && $signal_on_reserved == 0}] \
+    "$signal_on_reserved of $m7_shapes signal shapes and vias on $reserved_layer touch a reserved track $offenders"
+}
 
 # Scan chains
 proc driver_of {net} {
@@ -496,7 +580,9 @@ proc scan_successors {net} {
       set inst [$iterm getInst]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend flops $inst
-      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+                || ([string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A")} {
+        # the AND gate that holds scan_out low outside scan mode passes A
         set output [[$inst findITerm Y] getNet]
         if {$output ne "NULL"} {
           lappend pending $output
