@@ -202,7 +202,7 @@ dict for {name iterms} $macro_pins_by_inst {
   lassign [[lindex $iterms 0] getAvgXY] found pin_x pin_y
   set pin_x [um $pin_x]
   set pin_y [um $pin_y]
-  set driver [odb::dbInst_create $block $macro_driver_master "clock_macro_$macro_index"]
+  set driver [odb::dbInst_create $block $macro_driver_master "clock_macro_driver_$macro_index"]
   set clock_net [odb::dbNet_create $block "clock_macro_$macro_index"]
   $clock_net setSigType CLOCK
   [$driver findITerm Y] connect $clock_net
