@@ -163,19 +163,21 @@ view that passes through a macro is an estimate.
 Status
 ------
 
-The block has not been through sign-off yet, and no view has been built. These
-items are open:
+The block is not signed off. The first whole run of the sign-off command on
+the routed layout passed 24 checks, among them setup and hold in all three
+modes at SS, TT and FF (setup +21.5 ps, hold +10.5 ps), clocks, electrical
+rules, routing, LVS by trace, crossings and equivalence. The clock tree has
+32.5 ps of skew and 340.3 ps of insertion at SS. These items are open, each
+with its figure in the pending list and the run records:
 
-* timing in ``r64``, ``r32`` and ``shift`` at SS and FF on one layout, with
-  extracted parasitics,
-* skew and insertion delay of the clock tree from both PLL ports,
-* the pulse width at the mux output on the routed netlist (a shortfall of a few
-  picoseconds is expected, since the 1 GHz half period equals the 500 ps
-  limit),
-* hold into the macros at FF and the count of hold buffers,
-* static IR drop, DRC and LVS,
-* the SLVT share (at most 32% of cells) and the M7 reservation,
-* the scan shift simulation through every chain,
-* the rate-switch test on the final netlist,
-* the cell count, the outline and the chain length, which are estimates until
-  the first synthesis.
+* the register-by-register comparison of the final netlist with the RTL,
+  which finds renamed registers in the window and the packer,
+* gate simulation of the bench from an all-ones start,
+* static IR drop, 4.56% on VDD and 4.44% on VSS against 3% for the block,
+  at the north-east register files,
+* one DRC marker (V0.M1.AUX.3),
+* the scan chain length (up to 1,020 flops against 800),
+* the rate-switch test on the routed netlist with SS and FF delays.
+
+The hand-off views are built by ``make handoff`` from the final layout; they
+have not been checked against a top level.

@@ -10,3 +10,4 @@ place-ci,2026-12-22,5545167,placement,67.9,0,,,,11546,r32 +505.0 ps; SLVT 6.5% o
 all-modes,2026-12-22,eef17e7,final,-4.4,-11.8,10.6,0,0,12036,every mode repaired at SS and FF; sign-off r64 setup -2.2 ps at one memory input; shift core_rst_n bounds unmet by constraint; insertion 347 ps and skew 64 ps at SS
 memory-clocks,2026-12-22,eef17e7,final,7.2,0,7.8,0,0,12014,all six scenes met in the flow; sign-off fails shift setup -186 ps (constraints changed in 5c72b93) and port buffers on tx64_clk and tx32_clk; insertion 328 ps and skew 28 ps at SS
 slack-electrical,2026-12-22,5c72b93,final,19.9,0,10.5 (sign-off),1 (one M4 gcell before repair),0,12127,sign-off slack and electrical pass (setup +21.5 ps); clock ports buffered; insertion 340 ps and skew 33 ps at SS; tool commands in tools/laypnr_hooks.tcl
+signoff-1,2026-12-22,eef17e7 RTL and f2d85b4 flow,sign-off,21.5,0,10.5,0,1 (V0.M1.AUX.3),11839,first whole sign-off run: 24 checks pass; rtl gatesim ir drc record open; power 124.8 mW
