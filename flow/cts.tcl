@@ -280,7 +280,7 @@ report_scenes "After the tree"
 # The HB delay cells are barred with the other small cells, but hold repair
 # into the memories needs them.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
-repair_design
+repair_design_constants
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -297,6 +297,7 @@ foreach scene $timing_scenes {
 }
 report_clock_latency -digits 1 > [file join $out_dir clock_latency.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $out_dir cts_drv.rpt]
+report_constant_drv [file join $out_dir cts_constant_drv.rpt]
 report_design_area
 
 save_stage cts

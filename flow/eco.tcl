@@ -53,6 +53,7 @@ foreach scene $timing_scenes {
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $out_dir eco_hold_$scene.rpt]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $out_dir eco_drv.rpt]
+report_constant_drv [file join $out_dir eco_constant_drv.rpt]
 report_design_area
 
 save_stage eco

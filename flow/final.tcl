@@ -50,6 +50,7 @@ foreach scene $timing_scenes {
 }
 report_clock_latency -digits 1 > [file join $out_dir final_clock_latency.rpt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $out_dir final_drv.rpt]
+report_constant_drv [file join $out_dir final_constant_drv.rpt]
 report_design_area
 
 # Count cells by threshold flavour

@@ -78,10 +78,16 @@ foreach port [get_ports {tx64_clk tx32_clk scan_clk}] {
   insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx6f_ASAP7_75t_SL \
     -buffer_name clock_port_buffer -net_name clock_port_net
 }
+# buffer_ports also leaves out scan_mode, which case analysis holds in every
+# mode, so it gets its buffer by hand too.
+foreach port [get_ports $constant_ports] {
+  insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx4f_ASAP7_75t_R \
+    -buffer_name port_buffer -net_name port_net
+}
 
-# Repair slew, capacitance and fanout
+# Repair slew, capacitance and fanout, the constant nets included
 estimate_parasitics -placement
-repair_design
+repair_design_constants
 
 # Legalize
 detailed_placement
@@ -103,6 +109,7 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 > $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $out_dir place_drv.rpt]
+report_constant_drv [file join $out_dir place_constant_drv.rpt]
 report_design_area
 puts "Wrote $report"
 

@@ -37,7 +37,7 @@ estimate_parasitics -global_routing
 report_scenes "After global routing"
 
 # Repair timing on the global routes, then route the changes again
-repair_design
+repair_design_constants
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
@@ -83,6 +83,7 @@ foreach scene $timing_scenes {
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > [file join $out_dir route_hold_$scene.rpt]
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $out_dir route_drv.rpt]
+report_constant_drv [file join $out_dir route_constant_drv.rpt]
 report_design_area
 
 save_stage routed

@@ -135,6 +135,136 @@ proc read_mode_constraints {} {
   }
 }
 
+# Nets held constant in every mode
+# scan_mode keeps one value by case analysis in each mode, so the timer gives
+# the cells behind it no output slew, and repair_design passes its nets by,
+# while sign-off's electrical check judges them at their real slew. Each
+# repair of slew, capacitance and fanout therefore runs with that case
+# analysis lifted in every mode read, and puts it back from the constraints.
+# Timing repair leaves that tree alone, because it too sees no slew there.
+# scan_en, also constant in each mode, has its own tree of don't-touch
+# buffers (scan_enable.tcl).
+set constant_ports {scan_mode}
+
+proc read_modes {} {
+  if {[info exists ::timing_scenes]} {
+    set modes {}
+    foreach scene $::timing_scenes {
+      set mode [regsub {_[^_]+$} $scene {}]
+      if {$mode ni $modes} {
+        lappend modes $mode
+      }
+    }
+    return $modes
+  }
+  return [list [file rootname [file tail [env_required TXS_SDC]]]]
+}
+
+proc port_case_value {sdc_file port} {
+  set handle [open $sdc_file]
+  set text [read $handle]
+  close $handle
+  set pattern [format {set_case_analysis\s+([01])\s+\[get_ports %s\]} $port]
+  if {![regexp $pattern $text -> value]} {
+    error "$sdc_file sets no case analysis on $port"
+  }
+  return $value
+}
+
+# The nets behind the constant ports, through buffers and inverters, and
+# the buffers and inverters that drive them, as {nets instances}
+proc constant_tree {} {
+  set nets {}
+  set insts {}
+  set frontier {}
+  foreach port $::constant_ports {
+    lappend frontier [[[ord::get_db_block] findBTerm $port] getNet]
+  }
+  while {[llength $frontier] > 0} {
+    set net [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    if {[lsearch -exact $nets [$net getName]] >= 0} {
+      continue
+    }
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lappend insts [$inst getName]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend frontier [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $nets $insts]
+}
+
+# Lift the case analysis on the constant ports in every mode read, and put
+# it back from each mode's constraints
+proc lift_constant_cases {} {
+  set several [info exists ::timing_scenes]
+  foreach mode [read_modes] {
+    if {$several} {
+      set_mode $mode
+    }
+    unset_case_analysis [get_ports $::constant_ports]
+  }
+}
+
+proc restore_constant_cases {} {
+  set sdc_dir [file dirname [file normalize [env_required TXS_SDC]]]
+  set modes [read_modes]
+  set several [info exists ::timing_scenes]
+  foreach mode $modes {
+    if {$several} {
+      set_mode $mode
+    }
+    foreach port $::constant_ports {
+      set_case_analysis [port_case_value [file join $sdc_dir $mode.sdc] $port] [get_ports $port]
+    }
+  }
+  if {$several} {
+    set_mode [lindex $modes 0]
+  }
+}
+
+# Repair every net with the constant nets in view, then keep timing repair
+# off the constant tree: seeing no slew there, it would shrink those buffers
+# to the smallest cell, even a delay cell.
+proc repair_design_constants {} {
+  lassign [constant_tree] nets insts
+  unset_dont_touch [get_nets $nets]
+  if {[llength $insts] > 0} {
+    unset_dont_touch [get_cells $insts]
+  }
+  lift_constant_cases
+  repair_design
+  restore_constant_cases
+  lassign [constant_tree] nets insts
+  set_dont_touch [get_nets $nets]
+  if {[llength $insts] > 0} {
+    set_dont_touch [get_cells $insts]
+  }
+  puts "Constant tree: [llength $nets] nets and [llength $insts] buffers and inverters behind [join $::constant_ports {, }], repaired with the case analysis lifted"
+}
+
+# Slew, capacitance and fanout misses with the case analysis on the constant
+# ports lifted, written to a report
+proc report_constant_drv {report} {
+  lift_constant_cases
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  restore_constant_cases
+  set handle [open $report]
+  set misses [regexp -all {VIOLATED} [read $handle]]
+  close $handle
+  puts "Limit misses with the case analysis on [join $::constant_ports {, }] lifted: $misses ($report)"
+  return $misses
+}
+
 # Worst setup and hold slack of each scene, and the setup TNS of each mode
 proc report_scenes {label} {
   puts "$label:"
