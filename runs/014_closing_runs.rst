@@ -144,6 +144,5 @@ command's electrical and slack checks on a new layout:
   +3.6 ps, hold +10.6 ps).
 
 The port is under case analysis, so the flow's port buffering passes it over.
-The next attempt is a strong buffer inserted at the port by hand, as the flow
-does for the clock inputs, with its output net then kept from repair. The
-item stays open in ``signoff/pending``.
+The third attempt, which closed the item, is recorded in
+``runs/015_scan_mode_slew.rst``.

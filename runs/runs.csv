@@ -24,3 +24,6 @@ closure-1,2026-12-22,75ddea1,sign-off,0.6,0,10.8,0,0,11639,make signoff from a c
 release-1,2026-12-22,58009f1,sign-off --release,1.6,0,10.6,0,0,11715,release run: 28 checks pass and electrical fails (scan_mode slew 364 ps at SS); sign-off setup +2.7 ps and hold +9.1 ps; ir 1.11% VDD and 1.36% VSS; insertion 327.5 ps and skew 35.7 ps at SS; rate switch low 499.458 ps SS and high 499.605 ps FF
 slew-margin,2026-12-22,58009f1 with repair_design -slew_margin 20 at global route,sign-off electrical and slack,3.7,0,10.2,0,0,,same 8 scan_mode pins over (360 ps at SS): the flow sees no slew on the constant net
 scan-mode-net,2026-12-22,58009f1 with the scan_mode net kept from repair,sign-off electrical and slack,0.6,0,10.2,0,0,,23 scan_mode pins over the slew limit (393 ps at SS) with the port driving them alone; sign-off setup +3.6 ps and hold +10.6 ps
+scan-mode-lift-1,2026-12-22,4f09929 with repair_design run with the scan_mode case analysis lifted and its nets kept from timing repair,final,22.9,0,11.6,0,0,,flow figures; hold repair made the scan_mode port buffer a delay cell and the final stage read 16 pins at 551 ps with the case analysis lifted
+scan-mode-lift,2026-12-22,633e245,sign-off electrical and slack,17.9,0,10.7,0,0,,scan_mode tree cells kept from timing repair too: 0 misses with the case analysis lifted at the final stage; electrical 19 of 20 with the pending row the one failed item
+closure-2,2026-12-22,633e245,sign-off,17.9,0,10.7,0,0,11668,make signoff --record from a clean clone: SIGNOFF PASS with 28 checks; ir 1.59% VDD and 1.41% VSS; insertion 321.9 ps and skew 46.6 ps at SS; rate switch low 499.325 ps SS and high 499.657 ps FF (misses); figures recorded

@@ -13,7 +13,7 @@ corner_ff = FF
 sdf_side_ss = max
 sdf_side_ff = min
 
-.PHONY: rate-switch rate-switch-rtl rate-switch-ss rate-switch-ff
+.PHONY: rate-switch rate-switch-rtl rate-switch-ss rate-switch-ff rate-switch-stages
 
 # Run on the RTL and on the final netlist at SS and FF, then give one line a
 # run. The runs go on after a failure, and a run that leaves no verdict
@@ -122,3 +122,8 @@ $(SIMCHECKS)/$(TOP)_%.sdf: $(BUILD)/final/$(TOP).def flow/sdf.tcl flow/settings.
 		$(PNR) -log $(@D)/sdf_$*.log flow/sdf.tcl > /dev/null 2>&1 || { tail -20 $(@D)/sdf_$*.log; exit 1; }
 	sed -E 's/_ASAP7_75t_(L|SL)"/_ASAP7_75t_R"/' $(@D)/$(TOP)_$*_libraries.sdf > $@
 	@rm -f $(@D)/$(TOP)_$*_libraries.sdf
+
+# Give the fall minus rise delay of each stage of the 64 branch from the
+# netlist runs' SDF, whose sum sets the 1 GHz phases at the mux output
+rate-switch-stages: $(SIMCHECKS)/$(TOP)_ss.sdf $(SIMCHECKS)/$(TOP)_ff.sdf
+	python3 scripts/pulse_stages.py $(SIMCHECKS) --top $(TOP)
