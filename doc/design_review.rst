@@ -114,8 +114,8 @@ named by their ``+test=`` argument.
        on A2, in SLVT). The limit is kept, and a measured shortfall is listed
        with its figure.
      - ``make rate-switch`` on the RTL (500 ps high and low) and on the routed
-       netlist with SS and FF delays (run ``release-1``): low 499.458 ps at
-       SS and high 499.605 ps at FF, both listed misses, every TLP once and
+       netlist with SS and FF delays (run ``closure-2``): low 499.325 ps at
+       SS and high 499.657 ps at FF, both listed misses, every TLP once and
        in order
    * - R13
      - The 350 ps insertion limit has no margin, with 330 um to the far corners
@@ -124,7 +124,7 @@ named by their ``+test=`` argument.
      - Stage budget, SLVT trunk on M6 and M7 with double width and spacing,
        no small ICG driving many flops, first tree held to 320 ps.
      - The project's skew and insertion script on the final layout, both
-       PLL ports, SS and FF (run ``release-1``: 327.5 ps and 35.7 ps of skew
+       PLL ports, SS and FF (run ``closure-2``: 321.9 ps and 46.6 ps of skew
        at SS in ``r64``)
    * - R14
      - 50 ps of hold on about 2,000 macro inputs against 40 ps clock-to-Q at
@@ -133,7 +133,7 @@ named by their ``+test=`` argument.
      - Macro clock pins on an earlier tap, launching flops beside the macros,
        hold buffers in the cell estimate.
      - Hold at FF in the whole sign-off run, with the buffer count in its run
-       record (run ``release-1``: 7,009 hold buffers, hold met at every
+       record (run ``closure-2``: 6,343 hold buffers, hold met at every
        corner)
    * - R15
      - Asynchronous clock groups would remove the bounds that every crossing
@@ -160,7 +160,7 @@ named by their ``+test=`` argument.
        most 1,040 flops.
      - ``make scan-flush`` through every chain of the placed and the final
        netlist (17 passed) and the floorplan check's chain items (run
-       ``release-1``: 1,019 to 1,020 and 80)
+       ``closure-2``: 1,019 to 1,020 and 80)
    * - R18
      - M5 is vertical, so only M6 can cross the outer pattern column.
      - low

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 ``txsched`` is one flat hard block of about 65,000 cells and 14 memory
-macros. In run ``release-1`` its die is 172.854 x 274.050 um, with the long
+macros. In run ``closure-2`` its die is 172.854 x 274.050 um, with the long
 edges east and west. It abuts the link layer on its east edge, takes script
 loads from host DMA on its west edge, and has its clocks, resets, APB and scan
 ports on its south edge. What you see at the ports is specified in
@@ -74,9 +74,9 @@ or from the Pad layer above. The static IR drop of the block is computed with
 all its M9 pin shapes held at the supply, so the drop from your supply to those
 shapes counts against the part of the 3% limit that the top keeps.
 
-In run ``release-1`` the block's own drop at the workload's power of
-124.7 mW (TT, 0.7 V) was 1.11% (7.8 mV) on VDD and 1.36% (9.5 mV) on VSS, which leaves
-the top 13.2 mV and 11.5 mV of the 21 mV limit. The worst cells are clock
+In run ``closure-2`` the block's own drop at the workload's power of
+124.8 mW (TT, 0.7 V) was 1.59% (11.1 mV) on VDD and 1.41% (9.9 mV) on VSS,
+which leaves the top 9.9 mV and 11.1 mV of the 21 mV limit. The worst cells are clock
 buffers at row ends beside the macros. If you feed the straps only at points,
 add the drop along M9 to your share: with a point every 40 um on each strap
 the block read 1.58% and 1.86% on the layout of run ``grid-3``, by OpenROAD's
@@ -118,7 +118,7 @@ port buffer (``BUFx6f_ASAP7_75t_SL``). The core tree starts at the mux output,
 so one tree serves both PLL ports, and its latency counts from whichever of
 them runs.
 
-.. list-table:: Core tree at the register clock pins (run ``release-1``)
+.. list-table:: Core tree at the register clock pins (run ``closure-2``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -128,25 +128,25 @@ them runs.
      - Latest (insertion)
      - Skew
    * - ``r64`` at SS
-     - 291.8 ps
-     - 308.9 ps
-     - 327.5 ps
-     - 35.7 ps
+     - 275.3 ps
+     - 298.2 ps
+     - 321.9 ps
+     - 46.6 ps
    * - ``r64`` at FF
-     - 192.8 ps
-     - 209.5 ps
-     - 228.5 ps
-     - 35.7 ps
+     - 179.9 ps
+     - 201.8 ps
+     - 224.1 ps
+     - 44.2 ps
    * - ``r32`` at SS
-     - 292.5 ps
-     - 309.6 ps
-     - 328.2 ps
-     - 35.7 ps
+     - 275.1 ps
+     - 298.0 ps
+     - 321.6 ps
+     - 46.5 ps
    * - ``r32`` at FF
-     - 192.6 ps
-     - 209.2 ps
-     - 228.2 ps
-     - 35.6 ps
+     - 179.0 ps
+     - 200.9 ps
+     - 223.1 ps
+     - 44.1 ps
 
 The figures count registers alone. The clock pins of the memories are tapped
 earlier for hold and are not part of them. The branch gates and the combining
@@ -330,7 +330,7 @@ rest on them are estimates:
 * timing of the paths into and out of the memories, in the sign-off of the
   block and in the Liberty views,
 * the hold buffers in front of the memory inputs,
-* the power of the block (124.7 mW in the workload of run ``release-1``,
+* the power of the block (124.8 mW in the workload of run ``closure-2``,
   98.8 mW of it in the macros) and its static IR drop,
 * DRC and LVS, which do not see inside the empty memory cells of the GDS.
 

@@ -670,6 +670,16 @@ open.
      - out
      - APB chain
 
+``scan_mode`` and ``scan_en`` hold one value in every mode, so the timer
+gives the cells behind them no output slew and the layout tools' repair
+passes their nets by, while sign-off judges them at their real slew.
+``scan_en`` has its own buffer tree, kept from resizing. ``scan_mode`` gets a
+buffer at its port, and each repair of slew, capacitance and fanout runs
+with its case analysis lifted in every mode and then restored; the buffers,
+inverters and nets behind the port are then kept from timing repair, which
+would otherwise shrink them. Each layout stage reports the limits of those
+nets with the case analysis lifted.
+
 The last flop of each chain drives its ``scan_out`` through an AND gate with
 ``scan_mode``, so every ``scan_out`` is low in ``r64`` and ``r32``. Each flop
 shifts through its inverting ``QN`` output. A chain with an odd number of

@@ -143,6 +143,21 @@ The sign-off command read ``sl_valid`` to ``u_script_load.sw_data[110]`` as the
 worst setup path in r64 at SS, at +17.9 ps, and ``u_calendar.i2_due[4]`` to
 ``[3]`` as the worst hold path, at +10.7 ps at FF.
 
+Run ``release-2``
+-----------------
+
+After the figures of ``closure-2`` were committed (commit 72223b5),
+``signoff run signoff/txsched.toml -j 8 --release`` ran on the same build
+(42 minutes):
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   figures: setup_slack_ns=0.017901 hold_slack_ns=0.010717 power_mw=124.79 synth_cells=63946 die_area_um2=47371
+   SIGNOFF PASS txsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check of the run passed, with the figures of ``closure-2``.
+
 Rate-switch phases
 ------------------
 

@@ -27,3 +27,4 @@ scan-mode-net,2026-12-22,58009f1 with the scan_mode net kept from repair,sign-of
 scan-mode-lift-1,2026-12-22,4f09929 with repair_design run with the scan_mode case analysis lifted and its nets kept from timing repair,final,22.9,0,11.6,0,0,,flow figures; hold repair made the scan_mode port buffer a delay cell and the final stage read 16 pins at 551 ps with the case analysis lifted
 scan-mode-lift,2026-12-22,633e245,sign-off electrical and slack,17.9,0,10.7,0,0,,scan_mode tree cells kept from timing repair too: 0 misses with the case analysis lifted at the final stage; electrical 19 of 20 with the pending row the one failed item
 closure-2,2026-12-22,633e245,sign-off,17.9,0,10.7,0,0,11668,make signoff --record from a clean clone: SIGNOFF PASS with 28 checks; ir 1.59% VDD and 1.41% VSS; insertion 321.9 ps and skew 46.6 ps at SS; rate switch low 499.325 ps SS and high 499.657 ps FF (misses); figures recorded
+release-2,2026-12-22,633e245,sign-off --release,17.9,0,10.7,0,0,11668,release run on the closure-2 build: SIGNOFF PASS with 29 checks; record 18 of 18 against the closure-2 figures
