@@ -554,6 +554,18 @@ def case_calendar():
         ])
     for engine in range(4):
         case.start(p4, engine, first)
+
+    # Four TLPs wait in the lookahead, and a fifth is due a few cycles after them.
+    # A timed TLP ahead of them brings the walk to its full lead first.
+    p5 = case.phase(k=0)
+    first = 112
+    case.chain(p5, 0, first, [
+        (engine_request(p5, 0, first, False, 1), dict(length=1, vc=1, cls=m.CLS_NP)),
+        (engine_request(p5, 0, first + 1, True, 4), dict(length=4, pat_off=19, vc=2, delay=12, gap=30)),
+        (engine_request(p5, 0, first + 2, True, 4), dict(length=4, pat_off=17, vc=0, delay=12, repeat=4)),
+        (engine_request(p5, 0, first + 3, True, 4), dict(length=4, pat_off=18, vc=0, delay=15)),
+    ], uncontended=(1, 2))
+    case.start(p5, 0, first)
     return case
 
 
