@@ -458,7 +458,9 @@ cycles, never before its due cycle. One exception is allowed: a TLP inserted one
 or two cycles before its due cycle can follow a TLP due one cycle later whose
 read had already started. The calendar also stops taking insertions while its
 lookahead buffer is full. A TLP due in cycle d is on ``ll_tx`` by
-cycle d+5 when nothing competes (the specification's limit is d+10). TLPs due in
+cycle d+5 when nothing competes (the specification's limit is d+10), and
+never before cycle d+3, because it enters the window a cycle after it is
+offered and its header follows the pick by two cycles. TLPs due in
 the same cycle leave one a cycle.
 
 .. _completions:
@@ -757,9 +759,10 @@ Rates
    * - ``ll_rx``
      - one request a cycle while ``ll_rx_ready`` is high
    * - ``sl``, script beats
-     - one beat in two cycles at most
+     - one beat in three cycles at most
    * - ``sl``, pattern beats
-     - one a cycle without payload reads, one in 16 cycles with them
+     - one beat in two cycles without payload reads, one in 16 cycles with
+       them
    * - Sustained workload
      - at least 95% of two headers a cycle and 95% of one beat a cycle (the
        specification's goals), reported as ``header_rate_pct`` and
