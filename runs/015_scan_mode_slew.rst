@@ -158,6 +158,55 @@ After the figures of ``closure-2`` were committed (commit 72223b5),
 
 Every check of the run passed, with the figures of ``closure-2``.
 
+Mutants
+-------
+
+The mutant check of ``closure-2`` and ``release-2`` passed its bars, 27 of 30
+over all modules and 19 of 20 in control logic, with four survivors. Two
+gained tests (commit 108b189):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - What it changes
+     - Check added
+   * - ``u_clock_mux.core_ready_q`` inverted
+     - the mux follows ``ll_rate64`` at once, without the four cycles on the
+       old clock with ``sl_ready`` low, so a script beat taken then is lost
+     - ``rate_switch``: a held host beat goes out in the second cycle of the
+       switch to 32, and every run checks that a script beat leaves
+       ``sl_ready`` low in the next cycle
+   * - ``u_calendar.buffer[142]`` stuck at 1
+     - a TLP queued behind four in the lookahead leaves early
+     - ``calendar`` phase 5: the second of two uncontended timed records of
+       one stream may not reach the port earlier than due+3 allows, counted
+       from the first one's due+5 (4 cycles with the mutant, at least 5
+       allowed, 7 from the design)
+
+Each new check was run on the sign-off command's mutated netlist with that
+mutant on and failed there, and the mutant check then caught both (run
+``bench-mutants``: 29 of 30 over all modules, 19 of 20 in control logic, one
+of them proved equivalent). Bench, coverage (lines 97.7%, branches 96.9%) and
+the netlist simulations (24 of 24) passed with the new checks. Two survivors
+stay:
+
+- ``u_credits.g_vc[3].g_cls[1].data_next[5]`` stuck at 0 in the fast
+  headroom flag. The flag compares against a multiple of 128, so bit 5 never
+  changes it (all 65,536 values of the count were compared). The sign-off
+  command's proof did not settle it in its time.
+- ``u_calendar.i2_append`` stuck at 1 in the walk's hold. It delays the
+  walk by one cycle only while the walk catches up, after a ``CAL_CFG``
+  write or after the lists have emptied. A scratch case put a delay-4 TLP on
+  the port at due+6 instead of due+5, inside the d+10 limit, but the bench
+  cannot fix the due cycle from the ports closely enough to tell the two
+  apart, so no check was added.
+
+The new checks rest on narrow timing. The lookahead case catches its mutant
+only while the fifth TLP lands in lookahead entry 3, and the rate-switch case
+only with the present synchronizer depth. If either moves, the checks still
+hold for the design but may stop catching the mutant.
+
 Rate-switch phases
 ------------------
 
