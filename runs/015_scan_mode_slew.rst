@@ -192,7 +192,7 @@ the netlist simulations (24 of 24) passed with the new checks. Two survivors
 stay:
 
 - ``u_credits.g_vc[3].g_cls[1].data_next[5]`` stuck at 0 in the fast
-  headroom flag. The flag compares against a multiple of 128, so bit 5 never
+  headroom flag. The flag compares the count against 128, so bit 5 never
   changes it (all 65,536 values of the count were compared). The sign-off
   command's proof did not settle it in its time.
 - ``u_calendar.i2_append`` stuck at 1 in the walk's hold. It delays the
