@@ -242,10 +242,42 @@ measured distortion at both corners:
      - +0.675
      - -0.343
 
-The sign changes between the corners, mainly in the combining gate, so a
-choice of cells that moves one corner towards zero moves the other away from
-it, and no choice can give exactly zero at both. Two attempts had chosen the
-gates for matched edges (RVT, then SLVT). No third layout was made for this
-item, because the figures above show that none can reach exactly zero
-distortion, which the 500 ps limit asks for. The item stays open in
-``signoff/pending``.
+The sign changes between the corners, mainly in the combining gate. Two
+attempts had chosen the gates for matched edges (RVT, then SLVT). The third
+(``make rate-switch-sweep``, run ``pulse-sweep``) tried every size and
+threshold of the three cells on the final layout and its parasitics, one
+stage at a time, and read both phases from the SDF of each variant:
+
+.. list-table:: High phase of the 1 GHz clock at the mux output (ps)
+   :header-rows: 1
+
+   * - Variant
+     - SS
+     - FF
+   * - layout cells (``BUFx6f``, ``ICGx1``, ``AO221x1``, all SLVT)
+     - 500.675
+     - 499.657
+   * - port buffer, 15 variants
+     - 500.331 to 505.859
+     - 499.516 to 500.465
+   * - branch gate ``ICGx1`` in RVT
+     - 499.558
+     - 499.212
+   * - branch gate ``ICGx1`` in LVT
+     - 500.213
+     - 499.490
+   * - branch gate, 9 variants
+     - 499.558 to 501.318
+     - 499.212 to 499.657
+   * - combining gate, 6 variants
+     - 500.675 to 509.171
+     - 499.657 to 501.735
+
+In every variant the high phase at SS lies at least 0.35 ps above the one at
+FF, and each change that raises the FF phase raises the SS phase more. Sums
+of the single-stage changes, which were not laid out, bring the larger miss
+down to about 0.5 ps (``ICGx1`` in LVT) but never to zero at both corners,
+which the 500 ps limit asks for. The port wire term also comes from the
+bench's port driver, so the distortion in the chip depends on the driver that
+the top gives the clock ports. The layout keeps its cells, and the item stays
+open in ``signoff/pending``.

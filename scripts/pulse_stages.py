@@ -56,9 +56,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdf_dir", type=Path)
     parser.add_argument("--top", default="txsched")
+    parser.add_argument("--corner", choices=[corner for corner, _ in CORNERS], help="read only this corner's SDF")
     args = parser.parse_args()
 
     for corner, side in CORNERS:
+        if args.corner and corner != args.corner:
+            continue
         path = args.sdf_dir / f"{args.top}_{corner}.sdf"
         print(f"pulse_stages: reading {path}")
         if not path.is_file():

@@ -13,7 +13,7 @@ corner_ff = FF
 sdf_side_ss = max
 sdf_side_ff = min
 
-.PHONY: rate-switch rate-switch-rtl rate-switch-ss rate-switch-ff rate-switch-stages
+.PHONY: rate-switch rate-switch-rtl rate-switch-ss rate-switch-ff rate-switch-stages rate-switch-sweep
 
 # Run on the RTL and on the final netlist at SS and FF, then give one line a
 # run. The runs go on after a failure, and a run that leaves no verdict
@@ -127,3 +127,18 @@ $(SIMCHECKS)/$(TOP)_%.sdf: $(BUILD)/final/$(TOP).def flow/sdf.tcl flow/settings.
 # netlist runs' SDF, whose sum sets the 1 GHz phases at the mux output
 rate-switch-stages: $(SIMCHECKS)/$(TOP)_ss.sdf $(SIMCHECKS)/$(TOP)_ff.sdf
 	python3 scripts/pulse_stages.py $(SIMCHECKS) --top $(TOP)
+
+# Try the other sizes and thresholds of the port buffer, the branch gate and
+# the combining gate of the 64 branch, one stage at a time, on the final
+# layout and its parasitics, and give the phases of each at SS and FF
+RATE_SWITCH_SWEEP = $(SIMCHECKS)/sweep
+rate-switch-sweep: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(RATE_SWITCH_SWEEP)
+	for corner in SS FF; do \
+		TXS_IN_DB=$(BUILD)/final/$(TOP).odb TXS_SPEF=$(BUILD)/final/$(TOP).spef TXS_CORNER=$$corner \
+			TXS_SWEEP_DIR=$(RATE_SWITCH_SWEEP) TXS_OUT_DIR=$(RATE_SWITCH_SWEEP) \
+			$(PNR) -log $(RATE_SWITCH_SWEEP)/sweep_$$corner.log scripts/pulse_sweep.tcl > /dev/null 2>&1 \
+			|| { tail -20 $(RATE_SWITCH_SWEEP)/sweep_$$corner.log; exit 1; }; \
+	done
+	@paste $(RATE_SWITCH_SWEEP)/sweep_ss.tsv $(RATE_SWITCH_SWEEP)/sweep_ff.tsv \
+		| awk -F '\t' 'NR == 1 { print "stage\tcell\thigh at SS ps\thigh at FF ps"; next } { print $$1 "\t" $$2 "\t" $$3 "\t" $$7 }'
