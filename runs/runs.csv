@@ -29,4 +29,4 @@ scan-mode-lift,2026-12-22,633e245,sign-off electrical and slack,17.9,0,10.7,0,0,
 closure-2,2026-12-22,633e245,sign-off,17.9,0,10.7,0,0,11668,make signoff --record from a clean clone: SIGNOFF PASS with 28 checks; ir 1.59% VDD and 1.41% VSS; insertion 321.9 ps and skew 46.6 ps at SS; rate switch low 499.325 ps SS and high 499.657 ps FF (misses); figures recorded
 release-2,2026-12-22,633e245,sign-off --release,17.9,0,10.7,0,0,11668,release run on the closure-2 build: SIGNOFF PASS with 29 checks; record 18 of 18 against the closure-2 figures
 bench-mutants,2026-12-22,108b189 on the closure-2 netlists,sign-off design bench coverage gatesim mutants,,,,,,,two new bench checks: mutants 29 of 30 over all modules (27 before) and 19 of 20 in control logic; coverage lines 97.7% branches 96.9%; gatesim 24 of 24; calendar 147 timed releases at most 4 cycles over due
-pulse-sweep,2026-12-22,closure-2 layout with the 64 branch's port buffer, branch gate and combining gate swapped one at a time,SDF at SS and FF,,,,,,,30 variants: high phase 499.558 to 509.171 ps at SS and 499.212 to 501.735 ps at FF; SS at least 0.35 ps above FF in each; none meets 500 ps at both corners
+pulse-sweep,2026-12-22,closure-2 layout with each cell of the 64 branch swapped in turn,SDF at SS and FF,,,,,,,30 variants: high phase 499.558 to 509.171 ps at SS and 499.212 to 501.735 ps at FF; SS at least 0.35 ps above FF in each; none meets 500 ps at both corners
