@@ -13,21 +13,7 @@ if {"SL" ni $vt_tags} {
 }
 
 # Read one corner alone
-read_lef $tech_lef
-foreach tag $vt_tags {
-  read_lef [file join $lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
-}
-foreach macro $macro_masters {
-  read_lef [file join $lef_dir $macro.lef]
-}
-foreach tag $vt_tags {
-  foreach lib [liberty_files $tag $corner] {
-    read_liberty $lib
-  }
-}
-foreach macro $macro_masters {
-  read_liberty [file join $lib_dir $macro.lib]
-}
+read_libraries $corner
 read_stage_input
 
 # Drive and load the ports as the modes do

@@ -60,7 +60,7 @@ proc liberty_files {tag {process SS}} {
     $dir/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib]
 }
 
-proc read_libraries {} {
+proc read_lefs {} {
   read_lef $::tech_lef
   foreach tag $::vt_tags {
     read_lef [file join $::lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
@@ -68,8 +68,18 @@ proc read_libraries {} {
   foreach macro $::macro_masters {
     read_lef [file join $::lef_dir $macro.lef]
   }
+}
+
+# The cells and one corner's Liberty alone
+# Views and delays are written with one corner loaded, because with several
+# the fast view takes the slow clock-to-output.
+proc read_libraries {{process SS} {liberty 1}} {
+  read_lefs
+  if {!$liberty} {
+    return
+  }
   foreach tag $::vt_tags {
-    foreach lib [liberty_files $tag] {
+    foreach lib [liberty_files $tag $process] {
       read_liberty $lib
     }
   }
@@ -96,13 +106,7 @@ proc corner_liberty_files {process} {
 
 proc read_corner_libraries {} {
   define_corners {*}[dict keys $::timing_corners]
-  read_lef $::tech_lef
-  foreach tag $::vt_tags {
-    read_lef [file join $::lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
-  }
-  foreach macro $::macro_masters {
-    read_lef [file join $::lef_dir $macro.lef]
-  }
+  read_lefs
   dict for {corner process} $::timing_corners {
     foreach lib [corner_liberty_files $process] {
       read_liberty -corner $corner $lib

@@ -58,25 +58,7 @@ if {$view_file eq ""} {
 }
 
 # Read one corner alone
-# With several corners loaded, the fast view takes the slow clock-to-output
-# and hides hold misses at the top.
-read_lef $tech_lef
-foreach tag $vt_tags {
-  read_lef [file join $lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
-}
-foreach macro $macro_masters {
-  read_lef [file join $lef_dir $macro.lef]
-}
-if {$view ne "abstract"} {
-  foreach tag $vt_tags {
-    foreach lib [liberty_files $tag $corner] {
-      read_liberty $lib
-    }
-  }
-  foreach macro $macro_masters {
-    read_liberty [file join $lib_dir $macro.lib]
-  }
-}
+read_libraries $corner [expr {$view ne "abstract"}]
 read_stage_input
 
 # Write the abstract and the netlist with physical cells

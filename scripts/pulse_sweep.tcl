@@ -10,21 +10,7 @@ if {"SL" ni $vt_tags} {
 }
 
 # Read one corner, the final layout and its parasitics
-read_lef $tech_lef
-foreach tag $vt_tags {
-  read_lef [file join $lef_dir asap7sc7p5t_28_${tag}_1x_220121a.lef]
-}
-foreach macro $macro_masters {
-  read_lef [file join $lef_dir $macro.lef]
-}
-foreach tag $vt_tags {
-  foreach lib [liberty_files $tag $corner] {
-    read_liberty $lib
-  }
-}
-foreach macro $macro_masters {
-  read_liberty [file join $lib_dir $macro.lib]
-}
+read_libraries $corner
 read_stage_input
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
