@@ -3,6 +3,7 @@
 include tools/tools.mk
 include flow/config.mk
 include scripts/checks.mk
+include scripts/apb_handshake.mk
 
 BUILD ?= build
 TOP := txsched

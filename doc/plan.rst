@@ -556,11 +556,13 @@ bench run named below.
      - registers of ``tx64_clk`` (``r64``) or ``tx32_clk`` (``r32``)
      - ``r64`` 1 ns, ``r32`` 2 ns
      - Address, direction and write data are held from before the request
-       rises until the acknowledge falls. Within one core period they settle
-       before the request leaves the synchronizer.
+       rises until the bridge lowers it on the synchronized acknowledge. The
+       core reads them only while its acknowledge is low. Within one core
+       period they settle before the request leaves the synchronizer.
      - crossing check (the core samples them only after the synchronized
-       request), bench run ``registers``. No assertion checks that they stay
-       stable while they are sampled.
+       request), bench run ``registers``, assertion ``a_request_stable`` in
+       every bench run (``make apb-handshake``), seen to fail on a broken
+       bridge (``make apb-handshake-faults``)
    * - T17
      - as T8
      - ``u_apb_regs.u_core.rdata_q*``, ``err_q*``
@@ -568,7 +570,10 @@ bench run named below.
      - ``r64``, ``r32`` 10 ns
      - Read data and error are held from before the acknowledge rises until
        the request falls.
-     - as T16, with the bridge sampling after the synchronized acknowledge
+     - crossing check (the bridge samples them only after the synchronized
+       acknowledge), assertion ``a_response_stable`` in every bench run,
+       seen to fail on a core that reloads them (``make
+       apb-handshake-faults``)
    * - T18
      - as T8
      - port ``apb_rst_n``
@@ -618,9 +623,11 @@ bench run named below.
        which runs on ``scan_clk`` in ``shift``.
      - nothing
 
-Some rows have no proof or test behind them. No assertion checks that the
-held words of T16 and T17 stay stable while the other side samples them, and
-the sign-off crossing check does not judge data stability. The ``shift`` rows
+Some rows have no proof or test behind them. The sign-off crossing check does
+not judge data stability, so the held words of T16 and T17 rest on two
+assertions bound into the APB registers, which run with every bench run
+outside the sign-off bench, because that bench must not reach inside the
+design. They saw 14 to 104 handshakes a run and no failure. The ``shift`` rows
 (T8 to T10 in ``shift``, T12 and T19 to T23) are taken by sign-off on their
 written reason alone, and no test changes ``ll_rate64`` or ``core_rst_n`` in
 ``shift``. Note that the crossings between the two branch enables (T19, T20)
