@@ -99,7 +99,7 @@ model:
 	FORMAL_BUILD=$(BUILD)/formal formal/run_models.sh
 
 # what CI runs on every landing
-ci: bench place equiv early check-floorplan scan-flush reset-x
+ci: bench place equiv early check-floorplan scan-flush reset-x apb-handshake stat-clear-bench
 
 # the whole flow to GDS, then sign-off
 # checks on the final layout
@@ -117,15 +117,28 @@ check-routed: $(BUILD)/final/$(TOP).def
 # rate switches on the RTL and on the final netlist at SS and FF
 include scripts/rate_switch.mk
 
-# The whole level from a clean checkout: the flow to GDS, the sign-off
-# command, and the project's own checks on the final layout and netlist.
-# SIGNOFF_ARGS passes options such as --record or --release to the command.
+# Both layouts from a clean checkout: the release flow to GDS, the sign-off
+# command and the project's own checks on it, then the functional ECO on its
+# database, with the command on the ECO's configuration and the same checks.
+# SIGNOFF_ARGS passes options such as --record to the command. Every part
+# runs, and the target fails at the end if any part failed.
 signoff: final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) -k check-clock-tree check-slvt check-routed scan-flush reset-x rate-switch handoff CHECK_NETLIST=$(BUILD)/final/$(TOP).v
-	@test "$$(cat $(BUILD)/signoff.status)" = 0 || { echo "signoff: the sign-off command did not pass"; exit 1; }
+	$(MAKE) -k check-clock-tree check-slvt check-routed scan-flush reset-x rate-switch apb-handshake handoff \
+		CHECK_NETLIST=$(BUILD)/final/$(TOP).v; echo $$? > $(BUILD)/checks.status
+	$(MAKE) stat-clear; echo $$? > $(BUILD)/stat_clear.status
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/stat_clear_signoff.status
+	$(MAKE) -k stat-clear-checks stat-clear-handoff; echo $$? > $(BUILD)/stat_clear_checks.status
+	@failed=0; \
+	for part in signoff checks stat_clear stat_clear_signoff stat_clear_checks; do \
+		status=$$(cat $(BUILD)/$$part.status 2>/dev/null || echo missing); \
+		echo "signoff: $$part exit $$status"; \
+		test "$$status" = 0 || failed=1; \
+	done; \
+	exit $$failed
 
 include scripts/handoff.mk
+include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/views

@@ -729,9 +729,28 @@ Writes to read-only registers are ignored without error.
      -
      - [0] resync active, [1] completer empty, [2] calendar empty,
        [3] ``ll_rate_ack``, [7:4] engines running
+   * - 0x078
+     - ``STAT_CLEAR``
+     - W1
+     - 0
+     - write 1 to [0] clears ``STAT_HDR``, [1] ``STAT_BEAT``, [2]
+       ``STAT_LATE_CPL``, [3] ``STAT_PAT_STALL`` and [4] both halves of
+       ``STAT_ERR``; reads 0
 
 The counters wrap, except the two halves of ``STAT_ERR``, which saturate.
 ``STAT_HDR`` counts two for a transfer with two headers.
+
+A write to ``STAT_CLEAR`` clears the counters whose bits are 1 and leaves the
+others counting. Bits written as 0 have no effect, so a write of 0 does
+nothing. The clear acts at one core clock edge, the one that ends the core
+cycle in which the write is served. That edge comes after the second
+``apb_clk`` edge of the access and at least two ``apb_clk`` cycles before
+``apb_pready`` rises. An event counted in that same cycle is not lost: the
+counter reads exactly the count of that cycle after the edge, and counts on
+from there. Each counter sees a transfer on ``ll_tx`` one cycle after it takes
+place, so the transfers counted after a clear are exactly those from one cycle
+before that edge on. A clear written while the core is in reset completes with
+``apb_pslverr`` = 1 and has no effect, as every access does.
 
 
 Rates

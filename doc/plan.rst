@@ -108,6 +108,17 @@ arrival order, so one list per class and an eight-way compare of the list heads
 schedule every request. Response times can only be changed while the
 completer is empty, which keeps that order.
 
+The APB registers hold the configuration and five statistics counters in the
+core domain. A write of ones to ``STAT_CLEAR`` clears the counters that it
+names, so that a test plan can read the counts of each phase without a core
+reset. A cleared counter takes the events of the clearing cycle instead of its
+old value plus those events, so no event is lost across a clear. The clear
+selects between that cycle's events and the incremented count after the adder,
+and its decode uses the access, direction and address alone, because
+``STAT_CLEAR`` is always defined and never locked. The paths from the
+completer and calendar status through the access error then stay off the
+counters.
+
 
 Streams and ordering
 --------------------

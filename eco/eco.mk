@@ -1,0 +1,122 @@
+# Functional ECO: STAT_CLEAR on the routed release layout
+#
+# The patch changes a copy of the RTL and testbench in the build folder. The
+# steps take the release's final database, copy in the cones of the registers
+# that the patched synthesis changes, and route, repair and fill around them.
+
+include tools/eco_tools.mk
+
+ECO_NAME := stat_clear
+ECO_BUILD := $(BUILD)/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCH := eco/$(ECO_NAME).patch
+ECO_CONFIG := signoff/$(TOP)_$(ECO_NAME).toml
+ECO_FINAL := $(ECO_BUILD)/final
+BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_BENCH = $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+
+# The patch edits the core register file alone, whose outputs are all
+# registers, so no register outside it can change its next state.
+ECO_SCOPE := u_apb_regs.u_core.*
+
+LIB_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lib/NLDM
+LEF_DIR = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/lef
+ECO_LEFS = $(foreach tag,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_128x64.lef
+ECO_LIBERTY = $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+
+.PHONY: stat-clear stat-clear-src stat-clear-synth stat-clear-bench stat-clear-checks stat-clear-handoff stat-clear-signoff
+
+# The removed cells must match the except list of the frozen table
+stat-clear: $(ECO_FINAL)/$(TOP).def
+	python3 eco/frozen_except.py --check $(ECO_CONFIG) $(ECO_BUILD)/patch/removed_cells.txt
+
+# Copy the sources and apply the patch
+$(eval $(call stamp,eco_src,design.json $(RTL) $(BENCH_FILES) $(ECO_PATCH) eco/eco.mk,))
+
+stat-clear-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(BUILD)/stamps/eco_src.sha256
+	@echo "stat-clear: patching a copy of $(words $(RTL)) RTL and $(words $(BENCH_FILES)) bench files"
+	@rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp --parents $(RTL) $(BENCH_FILES) $(ECO_SRC)
+	patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 eco/design_json.py design.json $(ECO_SRC) > $@
+
+# Synthesize the patched RTL as the release was synthesized
+$(eval $(call stamp,eco_synth,$(ECO_SRC)/design.json $(ECO_RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+
+$(BUILD)/stamps/eco_synth.sha256: $(ECO_SRC)/design.json
+
+stat-clear-synth: $(ECO_BUILD)/synth/$(TOP).v
+
+$(ECO_BUILD)/synth/$(TOP).v: $(BUILD)/stamps/eco_synth.sha256
+	@echo "stat-clear: synthesis of the patched RTL, $(THREADS) threads"
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@printf '%s\n' $(ECO_RTL) > $(@D)/files.f
+	SYNTH_FILES=$(@D)/files.f SYNTH_SDC=constraints/r64.sdc SYNTH_OUT=$(@D) THREADS=$(THREADS) \
+		$(SYNTH) > $(@D)/synth.log 2>&1 || { tail -40 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/cells.rpt
+
+# Find the changed registers and write the patch script
+$(eval $(call stamp,eco_cones,$(ECO_BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).v eco/cones.py,$(ECO_SCOPE)))
+
+$(BUILD)/stamps/eco_cones.sha256: $(ECO_BUILD)/synth/$(TOP).v $(BUILD)/final/$(TOP).def
+
+$(ECO_BUILD)/cones/patch.tcl: $(BUILD)/stamps/eco_cones.sha256
+	@rm -rf $(@D) && mkdir -p $(@D)
+	python3 eco/cones.py --scope '$(ECO_SCOPE)' --constant scan_en=0 --ignore-port 'scan_out*' \
+		--lef $(ECO_LEFS) --liberty $(ECO_LIBERTY) \
+		--patched $(ECO_BUILD)/synth/$(TOP).v --routed $(BUILD)/final/$(TOP).v \
+		--tcl $@ --report $(@D)/cones.rpt
+	@head -n 6 $(@D)/cones.rpt
+
+# Layout steps on the release database, each from the last one's checkpoint
+# $(call eco_step,NAME,SCRIPT,INPUT DATABASE,INPUT FILES)
+ECO_SETTINGS = eco/settings.tcl flow/settings.tcl $(TXS_PNR_HOOKS) $(TXS_ECO_HOOKS) $(CONSTRAINTS) tools/tools.mk tools/eco_tools.mk
+define eco_step
+$(eval $(call stamp,eco_$(1),$(4) $(2) $(ECO_SETTINGS),$(TOOL_VERSIONS)))
+
+$(BUILD)/stamps/eco_$(1).sha256: $(4)
+
+$(ECO_BUILD)/$(1)/$(TOP).def: $(BUILD)/stamps/eco_$(1).sha256
+	@echo "stat-clear: $(1) from $(3), $(THREADS) threads"
+	@rm -rf $$(@D) && mkdir -p $$(@D)
+	TXS_IN_DB=$(3) TXS_OUT_DIR=$$(@D) TXS_THREADS=$(THREADS) TXS_SDC=$(TXS_SDC) TXS_ECO_PATCH=$(ECO_BUILD)/cones/patch.tcl \
+		$(PNR) -log $$(@D)/$(1).log $(2) > /dev/null 2>&1 || { tail -40 $$(@D)/$(1).log; exit 1; }
+	@test -s $$(@D)/$(TOP).odb -a -s $$(@D)/$(TOP).v -a -s $$@ || { echo "stat-clear: no $(TOP).odb, .v or .def in $$(@D)"; exit 1; }
+	@grep -E '^(Patch|Sweep|New cells|Repair|Wiring|Router|SLVT)' $$(@D)/$(1).log || true
+endef
+
+eco_files = $(ECO_BUILD)/$(1)/$(TOP).def $(ECO_BUILD)/$(1)/$(TOP).v
+
+$(eval $(call eco_step,patch,eco/patch.tcl,$(BUILD)/final/$(TOP).odb,$(BUILD)/final/$(TOP).def $(BUILD)/final/$(TOP).v $(ECO_BUILD)/cones/patch.tcl))
+$(eval $(call eco_step,place,eco/place.tcl,$(ECO_BUILD)/patch/$(TOP).odb,$(call eco_files,patch)))
+$(eval $(call eco_step,route,eco/route.tcl,$(ECO_BUILD)/place/$(TOP).odb,$(call eco_files,place)))
+$(eval $(call eco_step,repair,eco/repair.tcl,$(ECO_BUILD)/route/$(TOP).odb,$(call eco_files,route)))
+$(eval $(call eco_step,final,flow/final.tcl,$(ECO_BUILD)/repair/$(TOP).odb,$(call eco_files,repair)))
+
+# The project's own checks on the ECO layout, with the release's targets
+# run on the ECO's build folder. The final layout there is the ECO's and is
+# never remade by the release flow.
+ECO_ON_BUILD = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_FINAL)/$(TOP).def -o $(ECO_FINAL)/$(TOP).v \
+	RTL="$(ECO_RTL)" RATE_SWITCH_BENCH="tests/rate_switch_pulse_tb.sv tests/rate_switch_tb.sv $(ECO_BENCH)"
+
+stat-clear-checks: $(ECO_FINAL)/$(TOP).def
+	$(ECO_ON_BUILD) -k check-clock-tree check-slvt check-routed scan-flush reset-x rate-switch \
+		CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v
+
+stat-clear-handoff: $(ECO_FINAL)/$(TOP).def
+	$(ECO_ON_BUILD) handoff
+
+stat-clear-signoff: $(ECO_FINAL)/$(TOP).def
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)
+
+# The patched bench and RTL alone, for CI: the mutants of the patched RTL run
+# with the whole sign-off
+ECO_CI_CHECKS ?= lock,design,bench,coverage
+stat-clear-bench: $(ECO_SRC)/design.json
+	signoff run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff/stat_clear_bench -j $(THREADS)
