@@ -65,12 +65,17 @@ FLOW_SETTINGS = $(filter-out flow/views%,$(wildcard flow/*.tcl flow/*.mk flow/*.
 FLOW_VARIABLES = $(foreach name,$(filter-out TXS_THREADS,$(filter TXS_%,$(.VARIABLES))),$(name)=$($(name)))
 stage_files = $(BUILD)/$(1)/$(TOP).def $(BUILD)/$(1)/$(TOP).v
 
+# With LAYOUT_GIVEN set, the stages have no rules, and the checks below take
+# the final layout in BUILD as it stands. The ECO's checks run so, since a
+# sub-make must never rebuild the release flow into the ECO's folder.
+ifeq ($(LAYOUT_GIVEN),)
 $(eval $(call stage,floorplan,TXS_NETLIST=$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/$(TOP).v))
 $(eval $(call stage,place,TXS_IN_DB=$(BUILD)/floorplan/$(TOP).odb,$(call stage_files,floorplan)))
 $(eval $(call stage,cts,TXS_IN_DB=$(BUILD)/place/$(TOP).odb,$(call stage_files,place)))
 $(eval $(call stage,route,TXS_IN_DB=$(BUILD)/cts/$(TOP).odb,$(call stage_files,cts)))
 $(eval $(call stage,eco,TXS_IN_DB=$(BUILD)/route/$(TOP).odb,$(call stage_files,route)))
 $(eval $(call stage,final,TXS_IN_DB=$(BUILD)/eco/$(TOP).odb,$(call stage_files,eco)))
+endif
 
 # checks on the placed design
 check-floorplan: $(BUILD)/place/$(TOP).def

@@ -100,9 +100,10 @@ $(eval $(call eco_step,repair,eco/repair.tcl,$(ECO_BUILD)/route/$(TOP).odb,$(cal
 $(eval $(call eco_step,final,flow/final.tcl,$(ECO_BUILD)/repair/$(TOP).odb,$(call eco_files,repair)))
 
 # The project's own checks on the ECO layout, with the release's targets
-# run on the ECO's build folder. The final layout there is the ECO's and is
-# never remade by the release flow.
-ECO_ON_BUILD = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) -o $(ECO_FINAL)/$(TOP).def -o $(ECO_FINAL)/$(TOP).v \
+# run on the ECO's build folder, where the final layout is the ECO's. The
+# sub-make has no stage rules, so nothing there is remade by the release
+# flow.
+ECO_ON_BUILD = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) LAYOUT_GIVEN=1 \
 	RTL="$(ECO_RTL)" RATE_SWITCH_BENCH="tests/rate_switch_pulse_tb.sv tests/rate_switch_tb.sv $(ECO_BENCH)"
 
 stat-clear-checks: $(ECO_FINAL)/$(TOP).def
