@@ -143,6 +143,7 @@ signoff: final
 	exit $$failed
 
 include scripts/handoff.mk
+include scripts/hold_buffers.mk
 include eco/eco.mk
 
 clean:

@@ -9,7 +9,7 @@ full-flow,2026-12-22,eef17e7,final,22.8,0,-96.2 (shift; r64 -2.3 at sign-off FF)
 place-ci,2026-12-22,5545167,placement,67.9,0,,,,11546,r32 +505.0 ps; SLVT 6.5% of 72631 cells; core 168.5 x 269.7 um at 51.99%; the CI flow of a clean clone
 all-modes,2026-12-22,eef17e7,final,-4.4,-11.8,10.6,0,0,12036,every mode repaired at SS and FF; sign-off r64 setup -2.2 ps at one memory input; shift core_rst_n bounds unmet by constraint; insertion 347 ps and skew 64 ps at SS
 memory-clocks,2026-12-22,eef17e7,final,7.2,0,7.8,0,0,12014,all six scenes met in the flow; sign-off fails shift setup -186 ps (constraints changed in 5c72b93) and port buffers on tx64_clk and tx32_clk; insertion 328 ps and skew 28 ps at SS
-slack-electrical,2026-12-22,5c72b93,final,19.9,0,10.5 (sign-off),1 (one M4 gcell before repair),0,12127,sign-off slack and electrical pass (setup +21.5 ps); clock ports buffered; insertion 340 ps and skew 33 ps at SS; tool commands in tools/laypnr_hooks.tcl
+slack-electrical,2026-12-22,5c72b93,final,19.9,0,10.5 (sign-off),1 (one M4 gcell before repair),0,12127,sign-off slack and electrical pass (setup +21.5 ps); clock ports buffered; insertion 340 ps and skew 33 ps at SS; tool commands in the layout tool's hooks in tools/
 signoff-1,2026-12-22,eef17e7 RTL and f2d85b4 flow,sign-off,21.5,0,10.5,0,1 (V0.M1.AUX.3),11839,first whole sign-off run: 24 checks pass; rtl gatesim ir drc record open; power 124.8 mW
 synth-arrays,2026-12-22,c4b85f5,synthesis,,,,,,,64678 cells; array rows named as the sign-off RTL reader names them; rtl 338 registers still unpaired
 synth-packed,2026-12-22,d195fe0,placement,38.8,0,,,,,63960 cells; five arrays declared packed; sign-off rtl check passes on the placed netlist; bench 18 of 18
@@ -30,3 +30,4 @@ closure-2,2026-12-22,633e245,sign-off,17.9,0,10.7,0,0,11668,make signoff --recor
 release-2,2026-12-22,633e245,sign-off --release,17.9,0,10.7,0,0,11668,release run on the closure-2 build: SIGNOFF PASS with 29 checks; record 18 of 18 against the closure-2 figures
 bench-mutants,2026-12-22,108b189 on the closure-2 netlists,sign-off design bench coverage gatesim mutants,,,,,,,two new bench checks: mutants 29 of 30 over all modules (27 before) and 19 of 20 in control logic; coverage lines 97.7% branches 96.9%; gatesim 24 of 24; calendar 147 timed releases at most 4 cycles over due
 pulse-sweep,2026-12-22,closure-2 layout with each cell of the 64 branch swapped in turn,SDF at SS and FF,,,,,,,30 variants: high phase 499.558 to 509.171 ps at SS and 499.212 to 501.735 ps at FF; SS at least 0.35 ps above FF in each; none meets 500 ps at both corners
+hold-census,2026-12-23,closure-2 layout (633e245) read only,final database and SPEF,,,,,,,hold buffer census: 6343 holdN buffers (7752 HB cells); on scan shift 4486; port 1181; register to register 1071; memory inputs 434; 827 on more than one class; 391.9 um2 and 117.5 ns at FF; worst sl_ hold path +23.7 ps in r64 at FF and -0.6 ps without its 24.3 ps of hold buffers
