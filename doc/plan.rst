@@ -467,8 +467,11 @@ bench run named below.
      - QN of the second stage is the 64 branch enable. Each functional mode is
        timed with the mux settled on its own branch. The core clock stops
        during a switch, so the switch is not a timed state.
-     - rate-switch test on the RTL (``make rate-switch``). The run on the
-       routed netlist with delays has not been made.
+     - rate-switch test (``make rate-switch``) in run ``closure-2``. It
+       passes on the RTL, and on the routed netlist with SS and FF delays
+       every TLP arrives once and in order. The netlist's narrowest phases
+       (low 499.325 ps at SS, high 499.657 ps at FF) miss the 500 ps limit
+       and are listed as open.
    * - T5
      - ``set_case_analysis``, 0 in ``r64`` and 1 in ``r32``
      - pin ``u_clock_mux.u_en32_sync/QN``
@@ -483,7 +486,8 @@ bench run named below.
      - ``shift``
      - ``scan_clk`` runs the core and the APB domain, both PLL branches are
        held off and the reset synchronizers are bypassed.
-     - scan flush through every chain (``make scan-flush``)
+     - scan flush through every chain of the final netlist (``make
+       scan-flush``), run ``closure-2``
    * - T7
      - ``set_case_analysis 1``
      - port ``scan_en``
@@ -499,8 +503,9 @@ bench run named below.
      - The asynchronous rate request enters the 64 branch enable
        synchronizer. In ``r32`` the other branch's enable holds this request
        off.
-     - crossing check, bench runs ``rate_switch`` and ``switch_ten``,
-       rate-switch test. Nothing in ``shift``.
+     - crossing check, bench run ``rate_switch`` on the RTL and the final
+       netlist, and the rate-switch test of T4, all in run ``closure-2``.
+       Nothing in ``shift``.
    * - T9
      - as T8
      - port ``ll_rate64``
@@ -526,8 +531,9 @@ bench run named below.
      - The recovery bound of the asynchronous core reset. Its release is
        asynchronous to every clock and the second stage of each chain absorbs
        metastability, so removal is not checked.
-     - crossing check, bench run ``reset_core``, four-state reset simulation
-       on the RTL and the netlist (``make reset-x``)
+     - crossing check, bench run ``reset_core`` on the RTL and the final
+       netlist, four-state reset simulation on the RTL and the final netlist
+       (``make reset-x``), all in run ``closure-2``
    * - T12
      - as T8
      - port ``core_rst_n``
@@ -545,7 +551,7 @@ bench run named below.
      - The request of the four-phase APB handshake enters the core's
        synchronizer.
      - crossing check, bench runs ``registers``, ``reset_core`` and
-       ``reset_apb``
+       ``reset_apb`` on the RTL and the final netlist, run ``closure-2``
    * - T14
      - as T8
      - ``u_apb_regs.u_core.ack_q*``
@@ -560,7 +566,8 @@ bench run named below.
      - ``r64``, ``r32`` 10 ns
      - The bridge reads the released core reset to end an access with an
        error while the core is in reset.
-     - crossing check, bench runs ``registers`` and ``reset_core``
+     - crossing check, bench runs ``registers`` and ``reset_core`` on the
+       RTL and the final netlist, run ``closure-2``
    * - T16
      - as T8
      - ``u_apb_regs.u_bridge.addr_q*``, ``write_q*``, ``wdata_q*``
@@ -592,7 +599,8 @@ bench run named below.
      - ``r64``, ``r32`` 10 ns
      - The recovery bound of the APB reset at its own synchronizer. Removal
        is left to the chain.
-     - crossing check, bench run ``reset_apb``, ``make reset-x``
+     - crossing check, bench run ``reset_apb`` on the RTL and the final
+       netlist, ``make reset-x``, run ``closure-2``
    * - T19
      - as T8
      - clock ``tx32_clk``
@@ -601,7 +609,7 @@ bench run named below.
      - The 32 branch enable gates the 64 branch request, so a branch starts
        only after the other has stopped.
      - nothing in ``shift``. The function rests on the rate-switch test on
-       the RTL.
+       the RTL and the routed netlist (T4).
    * - T20
      - as T8
      - clock ``tx64_clk``

@@ -7,10 +7,10 @@ things changed from the run with the memory clocks beside the tree:
 
 - Placement buffers tx64_clk, tx32_clk and scan_clk with a BUFx6f_ASAP7_75t_SL
   each, as it already did scan_out.
-- The layout tool's own commands and options moved to
-  ``tools/laypnr_hooks.tcl``, which the stages source through
-  ``TXS_PNR_HOOKS``. The flow scripts keep to OpenROAD's commands. The run
-  used the hooks, so the tool did the same work as before.
+- The tool's own commands and options moved to the layout tool's hooks in
+  ``tools/``, which the stages source through ``TXS_PNR_HOOKS``. The flow
+  scripts keep to OpenROAD's commands. The run used the hooks, so the tool
+  did the same work as before.
 
 The flow's repairs now take the shift mode's core_rst_n paths again, and
 every scene met after routing. Sign-off's slack and electrical checks passed:
