@@ -15,3 +15,19 @@ txsched,setup_slack_ns,0.017901
 txsched,synth_cells,63946
 txsched,timed_endpoints,99208
 txsched,wire_length_um,726257
+txsched_stat_clear,bench_beat_rate_pct,100
+txsched_stat_clear,bench_cycles,4149
+txsched_stat_clear,bench_header_rate_pct,100
+txsched_stat_clear,cell_area_um2,11678.5
+txsched_stat_clear,core_area_um2,45458.7
+txsched_stat_clear,die_area_um2,47370.6
+txsched_stat_clear,excepted_endpoints,1854
+txsched_stat_clear,exceptions,66
+txsched_stat_clear,hold_slack_ns,0.008804
+txsched_stat_clear,max_delays_ns,24
+txsched_stat_clear,period_ns,1
+txsched_stat_clear,power_mw,124.802
+txsched_stat_clear,setup_slack_ns,0.019968
+txsched_stat_clear,synth_cells,64053
+txsched_stat_clear,timed_endpoints,99208
+txsched_stat_clear,wire_length_um,730000
