@@ -31,3 +31,6 @@ release-2,2026-12-22,633e245,sign-off --release,17.9,0,10.7,0,0,11668,release ru
 bench-mutants,2026-12-22,108b189 on the closure-2 netlists,sign-off design bench coverage gatesim mutants,,,,,,,two new bench checks: mutants 29 of 30 over all modules (27 before) and 19 of 20 in control logic; coverage lines 97.7% branches 96.9%; gatesim 24 of 24; calendar 147 timed releases at most 4 cycles over due
 pulse-sweep,2026-12-22,closure-2 layout with each cell of the 64 branch swapped in turn,SDF at SS and FF,,,,,,,30 variants: high phase 499.558 to 509.171 ps at SS and 499.212 to 501.735 ps at FF; SS at least 0.35 ps above FF in each; none meets 500 ps at both corners
 hold-census,2026-12-23,closure-2 layout (633e245) read only,final database and SPEF,,,,,,,hold buffer census: 6343 holdN buffers (7752 HB cells); on scan shift 4486; port 1181; register to register 1071; memory inputs 434; 827 on more than one class; 391.9 um2 and 117.5 ns at FF; worst sl_ hold path +23.7 ps in r64 at FF and -0.6 ps without its 24.3 ps of hold buffers
+eco-trial-1,2026-12-23,first STAT_CLEAR RTL (clear ahead of the adder) on the closure-2 database,ECO placement and global route,-1482.9,-268677.7,4.7,,,,611 cells copied; worst path from the completer status through the access error and the new carry chain into STAT_HDR; RTL changed to select after the adder
+eco-trial-2,2026-12-23,final STAT_CLEAR RTL on the closure-2 database,ECO repair,29.8,0,10.8,,0,,427 cells copied; hold repair padded 1199 ends of unchanged logic for two new ones; the option to pad missing ends alone added 2 and the repair runs in rounds
+stat-clear-1,2026-12-23,cf91be3 on the closure-2 database,sign-off of the ECO,20.0,0,8.8,0,0,11679,SIGNOFF PASS txsched_stat_clear with 29 checks; 161 registers changed; 471 cells added and 328 removed; 1165 nets rerouted; no start cell moved; figures recorded
