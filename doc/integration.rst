@@ -2,8 +2,8 @@ Integration notes
 =================
 
 ``txsched`` is one flat hard block of about 65,000 cells and 14 memory
-macros. In run ``closure-2`` its die is 172.854 x 274.050 um, with the long
-edges east and west. It abuts the link layer on its east edge, takes script
+macros. Release 1.2 (run ``stat-clear-1``) has the die of release 1.1,
+172.854 x 274.050 um, with the long edges east and west. It abuts the link layer on its east edge, takes script
 loads from host DMA on its west edge, and has its clocks, resets, APB and scan
 ports on its south edge. What you see at the ports is specified in
 :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
@@ -74,7 +74,7 @@ or from the Pad layer above. The static IR drop of the block is computed with
 all its M9 pin shapes held at the supply, so the drop from your supply to those
 shapes counts against the part of the 3% limit that the top keeps.
 
-In run ``closure-2`` the block's own drop at the workload's power of
+In run ``stat-clear-1`` the block's own drop at the workload's power of
 124.8 mW (TT, 0.7 V) was 1.59% (11.1 mV) on VDD and 1.41% (9.9 mV) on VSS,
 which leaves the top 9.9 mV and 11.1 mV of the 21 mV limit. The worst cells are clock
 buffers at row ends beside the macros. If you feed the straps only at points,
@@ -118,7 +118,7 @@ port buffer (``BUFx6f_ASAP7_75t_SL``). The core tree starts at the mux output,
 so one tree serves both PLL ports, and its latency counts from whichever of
 them runs.
 
-.. list-table:: Core tree at the register clock pins (run ``closure-2``)
+.. list-table:: Core tree at the register clock pins (run ``stat-clear-1``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -128,25 +128,29 @@ them runs.
      - Latest (insertion)
      - Skew
    * - ``r64`` at SS
-     - 275.3 ps
-     - 298.2 ps
-     - 321.9 ps
-     - 46.6 ps
-   * - ``r64`` at FF
-     - 179.9 ps
-     - 201.8 ps
-     - 224.1 ps
+     - 279.6 ps
+     - 300.2 ps
+     - 323.8 ps
      - 44.2 ps
+   * - ``r64`` at FF
+     - 183.6 ps
+     - 203.4 ps
+     - 225.9 ps
+     - 42.3 ps
    * - ``r32`` at SS
-     - 275.1 ps
-     - 298.0 ps
-     - 321.6 ps
-     - 46.5 ps
+     - 279.4 ps
+     - 299.9 ps
+     - 323.6 ps
+     - 44.2 ps
    * - ``r32`` at FF
-     - 179.0 ps
-     - 200.9 ps
-     - 223.1 ps
-     - 44.1 ps
+     - 182.6 ps
+     - 202.5 ps
+     - 225.0 ps
+     - 42.4 ps
+
+The tree's cells and places are those of release 1.1. The ECO's detailed
+route moved the wires of two trunk nets and one memory clock net, which put
+the arrivals 2 to 4 ps later than in release 1.1.
 
 The figures count registers alone. The clock pins of the memories are tapped
 earlier for hold and are not part of them. The branch gates and the combining
@@ -285,8 +289,10 @@ Capture with ``scan_en`` low is not timed.
 Timing models and views
 -----------------------
 
-``make handoff`` builds the views from the final layout into ``build/views``
-and writes a manifest of them.
+``make stat-clear-handoff`` builds the views of release 1.2 from the ECO's
+final layout into ``build/stat_clear/views`` and writes a manifest of them.
+``make handoff`` does the same for the layout of release 1.1 into
+``build/views``.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -330,8 +336,9 @@ rest on them are estimates:
 * timing of the paths into and out of the memories, in the sign-off of the
   block and in the Liberty views,
 * the hold buffers in front of the memory inputs,
-* the power of the block (124.8 mW in the workload of run ``closure-2``,
+* the power of the block (124.8 mW in the workload of run ``stat-clear-1``,
   98.8 mW of it in the macros) and its static IR drop,
 * DRC and LVS, which do not see inside the empty memory cells of the GDS.
 
-With real memories these figures must be made again. The block is not signed off, and the README lists its open items with their figures.
+With real memories these figures must be made again. The README lists the
+open items of the release with their figures.
