@@ -111,7 +111,7 @@ stat-clear-checks: $(ECO_FINAL)/$(TOP).def
 		CHECK_NETLIST=$(ECO_FINAL)/$(TOP).v
 
 stat-clear-handoff: $(ECO_FINAL)/$(TOP).def
-	$(ECO_ON_BUILD) handoff
+	$(ECO_ON_BUILD) FINAL_STAMP=$(BUILD)/stamps/eco_final.sha256 handoff
 
 stat-clear-signoff: $(ECO_FINAL)/$(TOP).def
 	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS)

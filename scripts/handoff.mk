@@ -3,6 +3,7 @@
 VIEWS = $(BUILD)/views
 HANDOFF = $(BUILD)/handoff
 FINAL = $(BUILD)/final
+FINAL_STAMP ?= $(BUILD)/stamps/final.sha256
 VIEW_PYTHON = $(or $(PYTHON_EXE),python3)
 VIEW_MODES = r64 r32
 VIEW_CORNERS = SS TT FF
@@ -107,7 +108,7 @@ $(HANDOFF)/check.pass: $(ALL_VIEWS) $(HANDOFF)/readback.pass
 # List every view with its size and digest
 $(VIEWS)/MANIFEST.tsv: $(HANDOFF)/check.pass
 	@echo "handoff: manifest"
-	$(VIEW_PYTHON) flow/views_manifest.py --build $(BUILD) --stamp $(BUILD)/stamps/final.sha256 --out $@ $(ALL_VIEWS)
+	$(VIEW_PYTHON) flow/views_manifest.py --build $(BUILD) --stamp $(FINAL_STAMP) --out $@ $(ALL_VIEWS)
 
 # Show that the checks fail on a moved pin, another die, a closed track, a
 # fast model with slow delays and metal on a reserved track
