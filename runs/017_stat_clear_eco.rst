@@ -208,3 +208,54 @@ and delivers every TLP once and in order on the netlist at SS and FF.
 
 Not run: timing at TT by the flow (sign-off times it), and any test of
 ``STAT_CLEAR`` with the netlist's delays.
+
+Both layouts from a clean checkout
+----------------------------------
+
+Run ``closure-3`` was ``make signoff THREADS=8`` in a clean clone of commit
+770c7e2 with an empty build folder (107 minutes). It rebuilt release 1.1's
+layout with the same DEF and netlist digests as ``closure-2``, and the ECO's
+with the same DEF, netlist and SPEF as ``stat-clear-1``:
+
+.. code-block:: text
+
+   SIGNOFF PASS txsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   Patch: 429 cells and 429 nets added, 161 register inputs moved
+   Sweep: 328 cells and 328 nets removed
+   Repair: 6 cells added
+   frozen_except: 328 removed cells agree with signoff/txsched_stat_clear.toml
+   SIGNOFF PASS txsched_stat_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff: signoff exit 0
+   signoff: checks exit 2
+   signoff: stat_clear exit 0
+   signoff: stat_clear_signoff exit 0
+   signoff: stat_clear_checks exit 2
+
+Both record checks passed, 18 of 18 figures each. The project's checks failed
+on two things. The rate-switch phases fail on both layouts, as listed. The
+ECO's hand-off views stopped at their manifest, which looked for the final
+stage's stamp in the ECO's folder. Commit 9911dac gives it the stamp of the
+ECO's final step, and ``make stat-clear-handoff`` then wrote and checked all
+14 views. The run also showed that the sub-make of the checks built the
+release stages again, with the same result, because it took the ECO's hook
+variable into the stage stamps. Commit a968c19 keeps that variable out, and a
+clean clone of it gave the same layouts again (``make stat-clear``, 12
+minutes).
+
+Release run
+-----------
+
+Run ``release-3`` was ``signoff run signoff/txsched_stat_clear.toml
+--release -j 8`` on the clean build of commit a968c19 (``make stat-clear``
+there), 44 minutes:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  goals        7 of 7 items passed
+   PASS  mutants      2 of 2 items passed (survivors 4 and 108, as on the release)
+   PASS  record       18 of 18 items passed
+   figures: setup_slack_ns=0.019968 hold_slack_ns=0.008804 power_mw=124.8 synth_cells=64053 die_area_um2=47371
+   SIGNOFF PASS txsched_stat_clear: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The tag ``v1.2`` marks the commit that records this run.

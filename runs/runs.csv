@@ -34,3 +34,6 @@ hold-census,2026-12-23,closure-2 layout (633e245) read only,final database and S
 eco-trial-1,2026-12-23,first STAT_CLEAR RTL (clear ahead of the adder) on the closure-2 database,ECO placement and global route,-1482.9,-268677.7,4.7,,,,611 cells copied; worst path from the completer status through the access error and the new carry chain into STAT_HDR; RTL changed to select after the adder
 eco-trial-2,2026-12-23,final STAT_CLEAR RTL on the closure-2 database,ECO repair,29.8,0,10.8,,0,,427 cells copied; hold repair padded 1199 ends of unchanged logic for two new ones; the option to pad missing ends alone added 2 and the repair runs in rounds
 stat-clear-1,2026-12-23,cf91be3 on the closure-2 database,sign-off of the ECO,20.0,0,8.8,0,0,11679,SIGNOFF PASS txsched_stat_clear with 29 checks; 161 registers changed; 471 cells added and 328 removed; 1165 nets rerouted; no start cell moved; figures recorded
+closure-3,2026-12-23,770c7e2,make signoff (release 1.1 layout),17.9,0,10.7,0,0,11668,clean clone and empty build; same DEF and netlist as closure-2; SIGNOFF PASS txsched with 29 checks; record 18 of 18; rate-switch phases open
+closure-3-eco,2026-12-23,770c7e2,make signoff (ECO layout),20.0,0,8.8,0,0,11678,same DEF netlist and SPEF as stat-clear-1; SIGNOFF PASS txsched_stat_clear with 30 checks; record 18 of 18; rate-switch phases open; hand-off manifest stopped on a missing stamp (fixed in 9911dac)
+release-3,2026-12-23,a968c19 (clean build of both layouts),sign-off --release of the ECO,20.0,0,8.8,0,0,11678,SIGNOFF PASS txsched_stat_clear with 30 checks; record 18 of 18 against stat-clear-1; frozen table and the ECO's goals pass
