@@ -106,7 +106,7 @@ model:
 	FORMAL_BUILD=$(BUILD)/formal formal/run_models.sh
 
 # what CI runs on every landing
-ci: bench place equiv early check-floorplan scan-flush reset-x apb-handshake stat-clear-bench
+ci: bench place equiv early check-floorplan scan-flush reset-x apb-handshake
 
 # the whole flow to GDS, then sign-off
 # checks on the final layout
@@ -124,20 +124,16 @@ check-routed: $(BUILD)/final/$(TOP).def
 # rate switches on the RTL and on the final netlist at SS and FF
 include scripts/rate_switch.mk
 
-# Both layouts from a clean checkout: the release flow to GDS, the sign-off
-# command and the project's own checks on it, then the functional ECO on its
-# database, with the command on the ECO's configuration and the same checks.
-# SIGNOFF_ARGS passes options such as --record to the command. Every part
-# runs, and the target fails at the end if any part failed.
+# The release from a clean checkout: the flow to GDS, the sign-off command
+# and the project's own checks on the final layout. SIGNOFF_ARGS passes
+# options such as --record to the command. Both parts run, and the target
+# fails at the end if either failed.
 signoff: final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) -k check-clock-tree check-slvt check-routed scan-flush reset-x rate-switch apb-handshake handoff \
+	$(MAKE) -k check-clock-tree check-slvt check-routed scan-flush reset-x rate-switch apb-handshake hold-buffers handoff \
 		CHECK_NETLIST=$(BUILD)/final/$(TOP).v; echo $$? > $(BUILD)/checks.status
-	$(MAKE) stat-clear; echo $$? > $(BUILD)/stat_clear.status
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/stat_clear_signoff.status
-	$(MAKE) -k stat-clear-checks stat-clear-handoff; echo $$? > $(BUILD)/stat_clear_checks.status
 	@failed=0; \
-	for part in signoff checks stat_clear stat_clear_signoff stat_clear_checks; do \
+	for part in signoff checks; do \
 		status=$$(cat $(BUILD)/$$part.status 2>/dev/null || echo missing); \
 		echo "signoff: $$part exit $$status"; \
 		test "$$status" = 0 || failed=1; \

@@ -289,10 +289,8 @@ Capture with ``scan_en`` low is not timed.
 Timing models and views
 -----------------------
 
-``make stat-clear-handoff`` builds the views of release 1.2 from the ECO's
-final layout into ``build/stat_clear/views`` and writes a manifest of them.
-``make handoff`` does the same for the layout of release 1.1 into
-``build/views``.
+``make handoff`` builds the views from the final layout into ``build/views``
+and writes a manifest of them.
 
 .. list-table:: Hand-off views
    :header-rows: 1

@@ -373,7 +373,8 @@ The completer builds its headers in full (see `Completions`_).
        i is ``sl_data[8i+7:8i]``
    * - [10] = 1
      - reserved. The beat is accepted, discarded and counted in
-       ``STAT_ERR[31:16]``
+       ``STAT_ERR[31:16]`` at the second core clock edge after the edge that
+       takes it
 
 **Pattern store and payload.** The pattern store holds 16 KB in four banks of
 256 x 128 bits, interleaved by 16 bytes. Byte A lies in chunk c = A / 16, bank
@@ -749,7 +750,8 @@ cycle in which the write is served. That edge comes after the second
 counter reads exactly the count of that cycle after the edge, and counts on
 from there. Each counter sees a transfer on ``ll_tx`` one cycle after it takes
 place, so the transfers counted after a clear are exactly those from one cycle
-before that edge on. A clear written while the core is in reset completes with
+before that edge on, and the script-load errors counted after it are those
+of the beats taken from the second edge before it on. A clear written while the core is in reset completes with
 ``apb_pslverr`` = 1 and has no effect, as every access does.
 
 

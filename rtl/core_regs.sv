@@ -56,6 +56,7 @@ module core_regs (
   localparam logic [9:0] ADDR_STAT_PAT_STALL = 10'h01B;
   localparam logic [9:0] ADDR_STAT_ERR       = 10'h01C;
   localparam logic [9:0] ADDR_STATUS         = 10'h01D;
+  localparam logic [9:0] ADDR_STAT_CLEAR     = 10'h01E;
 
   localparam logic [31:0] ID_VALUE       = 32'h5458_5331;
   localparam logic [15:0] CPL_RESP_RESET = 16'h0100;
@@ -83,6 +84,8 @@ module core_regs (
   logic [15:0] stat_load_err_q;
   logic [16:0] desc_err_sum;
   logic [16:0] load_err_sum;
+  logic [4:0]  stat_clear;
+  logic [2:0]  desc_err_events;
 
   // synchronize the request
   sync_2ff u_sync_req (
@@ -128,6 +131,7 @@ module core_regs (
         ADDR_STAT_PAT_STALL: read_data = stat_pat_stall_q;
         ADDR_STAT_ERR:       read_data = {stat_load_err_q, stat_desc_err_q};
         ADDR_STATUS:         read_data = {24'h0, st_eng_running, st_rate_ack, st_cal_empty, st_cpl_empty, st_resync};
+        ADDR_STAT_CLEAR:     read_data = 32'h0;
         default:             defined   = 1'b0;
       endcase
     end
@@ -219,6 +223,13 @@ module core_regs (
                         17'(ev_desc_err[2]) + 17'(ev_desc_err[3]);
   assign load_err_sum = {1'b0, stat_load_err_q} + 17'(ev_load_err);
 
+  // Clear the counters on a write of ones. A counter that is cleared takes
+  // the events of the clearing cycle, so no event is lost across a clear.
+  // STAT_CLEAR is always defined and never locked, so the decode leaves out
+  // the access error and its paths from the engine and completer status.
+  assign stat_clear      = (access && write && addr == ADDR_STAT_CLEAR) ? wdata[4:0] : 5'h0;
+  assign desc_err_events = 3'(ev_desc_err[0]) + 3'(ev_desc_err[1]) + 3'(ev_desc_err[2]) + 3'(ev_desc_err[3]);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stat_hdr_q       <= 32'h0;
@@ -228,12 +239,17 @@ module core_regs (
       stat_desc_err_q  <= 16'h0;
       stat_load_err_q  <= 16'h0;
     end else begin
-      stat_hdr_q       <= stat_hdr_q + 32'(ev_hdr_sent);
-      stat_beat_q      <= stat_beat_q + 32'(ev_beat_sent);
-      stat_late_cpl_q  <= stat_late_cpl_q + 32'(ev_late_cpl);
-      stat_pat_stall_q <= stat_pat_stall_q + 32'(ev_pat_stall);
-      stat_desc_err_q  <= desc_err_sum[16] ? 16'hFFFF : desc_err_sum[15:0];
-      stat_load_err_q  <= load_err_sum[16] ? 16'hFFFF : load_err_sum[15:0];
+      stat_hdr_q       <= stat_clear[0] ? 32'(ev_hdr_sent) : stat_hdr_q + 32'(ev_hdr_sent);
+      stat_beat_q      <= stat_clear[1] ? 32'(ev_beat_sent) : stat_beat_q + 32'(ev_beat_sent);
+      stat_late_cpl_q  <= stat_clear[2] ? 32'(ev_late_cpl) : stat_late_cpl_q + 32'(ev_late_cpl);
+      stat_pat_stall_q <= stat_clear[3] ? 32'(ev_pat_stall) : stat_pat_stall_q + 32'(ev_pat_stall);
+      if (stat_clear[4]) begin
+        stat_desc_err_q <= 16'(desc_err_events);
+        stat_load_err_q <= 16'(ev_load_err);
+      end else begin
+        stat_desc_err_q <= desc_err_sum[16] ? 16'hFFFF : desc_err_sum[15:0];
+        stat_load_err_q <= load_err_sum[16] ? 16'hFFFF : load_err_sum[15:0];
+      end
     end
   end
 

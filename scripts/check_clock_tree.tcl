@@ -104,12 +104,12 @@ if {[info exists ::env(TXS_CHECK_SCENE)]} {
   exit 0
 }
 
-# Read the project's own open items, keyed clock_tree.NAME in signoff/pending
+# Read the project's own open items, keyed clock_tree.NAME in tb/pending
 set passed 0
 set failed 0
 set open 0
 set pending [dict create]
-set pending_file [file join $repo_dir signoff pending]
+set pending_file [file join $repo_dir tb pending]
 if {[file exists $pending_file]} {
   set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
@@ -129,7 +129,7 @@ proc result {name ok detail} {
     puts "PASS $name: $detail"
   } elseif {$ok} {
     incr ::failed
-    puts "FAIL $name: passes but is still listed in signoff/pending: $detail"
+    puts "FAIL $name: passes but is still listed in tb/pending: $detail"
   } elseif {$listed} {
     incr ::open
     puts "OPEN $name: $detail (pending: [dict get $::pending $name])"
@@ -190,6 +190,6 @@ foreach entry $channels {
   }
 }
 
-puts "$open open in signoff/pending"
+puts "$open open in tb/pending"
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 ? 1 : 0}]

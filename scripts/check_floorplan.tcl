@@ -32,9 +32,9 @@ set passed 0
 set failed 0
 set open 0
 
-# Read the project's own open items, keyed floorplan.NAME in signoff/pending
+# Read the project's own open items, keyed floorplan.NAME in tb/pending
 set pending [dict create]
-set pending_file [file join $script_dir .. signoff pending]
+set pending_file [file join $script_dir .. tb pending]
 if {[file exists $pending_file]} {
   set handle [open $pending_file]
   foreach line [split [read $handle] "\n"] {
@@ -54,7 +54,7 @@ proc result {name ok detail} {
     puts "PASS $name: $detail"
   } elseif {$ok} {
     incr ::failed
-    puts "FAIL $name: passes but is still listed in signoff/pending: $detail"
+    puts "FAIL $name: passes but is still listed in tb/pending: $detail"
   } elseif {$listed} {
     incr ::open
     puts "OPEN $name: $detail (pending: [dict get $::pending $name])"
@@ -693,6 +693,6 @@ if {$stage in {placed routed}} {
       [llength $core_lengths] $shortest $longest [expr {$longest - $shortest}] $scan_core_spread $scan_chain_limit [dict size $core_trees]]
 }
 
-puts "$open open in signoff/pending"
+puts "$open open in tb/pending"
 puts "$passed passed, $failed failed"
 exit [expr {$failed > 0 ? 1 : 0}]
