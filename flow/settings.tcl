@@ -23,7 +23,7 @@ file mkdir $out_dir
 set_thread_count $threads
 
 # Platform
-set platform_dir [env_or TXS_PLATFORM_DIR [file join [env_or FLOW_HOME /opt/orfs/flow] platforms asap7]]
+set platform_dir [env_required TXS_PLATFORM_DIR]
 set lef_dir [file join $platform_dir lef]
 set lib_dir [file join $platform_dir lib NLDM]
 set tech_lef [file join $lef_dir asap7_tech_1x_201209.lef]

@@ -3,7 +3,7 @@
 SIMCHECKS = $(BUILD)/simchecks
 CHECK_NETLIST ?= $(BUILD)/place/$(TOP).v
 SIMCHECK_TIMEOUT ?= 600
-CELL_MODEL_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7/verilog/stdcell
+CELL_MODEL_DIR ?= $(TXS_PLATFORM_DIR)/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(wildcard $(CELL_MODEL_DIR)/empty.v)
 MACRO_MODELS = $(sort $(wildcard macros/*.v))
 
