@@ -9,7 +9,10 @@ import shutil
 import subprocess
 import sys
 
-KIT = "/opt/orfs/flow/platforms/asap7/lib/NLDM"
+PLATFORM = os.environ.get("TXS_PLATFORM_DIR", "")
+if not os.path.isdir(PLATFORM):
+    raise SystemExit("equiv: TXS_PLATFORM_DIR does not name the ASAP7 platform folder")
+KIT = f"{PLATFORM}/lib/NLDM"
 GROUPS = ["SEQ_{}_SS_nldm_220123.lib", "INVBUF_{}_SS_nldm_220122.lib.gz", "SIMPLE_{}_SS_nldm_211120.lib.gz",
           "AO_{}_SS_nldm_211120.lib.gz", "OA_{}_SS_nldm_211120.lib.gz"]
 LIBRARIES = [f"{KIT}/asap7sc7p5t_{group.format(flavour)}" for flavour in ("RVT", "LVT", "SLVT") for group in GROUPS]

@@ -2,7 +2,11 @@
 
 set out $::env(SYNTH_OUT)
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
-set kit /opt/orfs/flow/platforms/asap7
+if {![info exists ::env(TXS_PLATFORM_DIR)] || ![file isdirectory $::env(TXS_PLATFORM_DIR)]} {
+    puts stderr "Error: TXS_PLATFORM_DIR does not name the ASAP7 platform folder"
+    exit 1
+}
+set kit $::env(TXS_PLATFORM_DIR)
 set_thread_count $threads
 
 # read the SS libraries, RVT first for its units
