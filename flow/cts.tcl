@@ -282,7 +282,8 @@ report_scenes "After the tree"
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_design_constants
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+write_db [file join $out_dir $design_top.prehold.odb]
+repair_hold_counted cts 10 [file join $out_dir hold_census.rpt] {pnr_repair_hold 10}
 detailed_placement
 check_placement -verbose
 

@@ -23,7 +23,8 @@ report_scenes "Before the ECO"
 # Repair the last misses on extracted wires
 # Each round sizes or buffers the failing paths, legalizes the changed cells,
 # routes the touched nets again and extracts every net exactly.
-pnr_repair_routed $rules_file 8 [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max]
+repair_hold_counted routed 8 [file join $out_dir hold_census.rpt] \
+  {pnr_repair_routed $rules_file 8 [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max]}
 
 # Fill the rows
 # Each threshold flavour has its own implant, so each gets fillers of its own.

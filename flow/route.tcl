@@ -39,7 +39,7 @@ report_scenes "After global routing"
 # Repair timing on the global routes, then route the changes again
 repair_design_constants
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_hold_counted global_route 10 [file join $out_dir hold_census.rpt] {pnr_repair_hold 10}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental

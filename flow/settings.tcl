@@ -307,6 +307,10 @@ proc pnr_repair_routed {rules_file hold_margin route_args} {
   puts "No repair on extracted routes: the repair on global routes stands"
 }
 
+proc pnr_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+}
+
 proc pnr_count_markers {report} {
   return "not counted"
 }
@@ -394,4 +398,135 @@ proc save_stage {stage} {
   write_def $base.def
   write_verilog $base.v
   puts "Saved the $stage stage as $base.odb, .def and .v"
+}
+
+# Hold repair census
+# The worst hold slack of every endpoint under 100 ps over all scenes, as a
+# dict from endpoint pin or port to slack
+proc hold_end_slacks {} {
+  set slacks [dict create]
+  foreach scene $::timing_scenes {
+    foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 100] {
+      set end [get_full_name [get_property $path endpoint]]
+      set slack [get_property $path slack]
+      if {![dict exists $slacks $end] || $slack < [dict get $slacks $end]} {
+        dict set slacks $end $slack
+      }
+    }
+  }
+  return $slacks
+}
+
+proc hold_buffer_names {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+# The endpoints that a net feeds, through combinational cells
+proc hold_net_ends {net} {
+  set name [$net getName]
+  if {[info exists ::hold_end_memo($name)]} {
+    return $::hold_end_memo($name)
+  }
+  set ::hold_end_memo($name) {}
+  set ends {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend ends [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+      lappend ends [string map {\\ {}} "[$inst getName]/[[$iterm getMTerm] getName]"]
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend ends {*}[hold_net_ends [$output getNet]]
+      }
+    }
+  }
+  set ::hold_end_memo($name) [lsort -unique $ends]
+  return $::hold_end_memo($name)
+}
+
+# Count the buffers that a hold repair adds, by whether the ends they feed
+# missed the margin before it, and write them to a report. The repair is a
+# script that is run at the caller's level.
+proc repair_hold_counted {label margin report repair} {
+  puts "Hold census $label: reading endpoint slack before the repair"
+  set before [hold_end_slacks]
+  set missed_before 0
+  dict for {end slack} $before {
+    if {$slack < $margin} {
+      incr missed_before
+    }
+  }
+  set old_names [dict create]
+  foreach name [hold_buffer_names] {
+    dict set old_names $name 1
+  }
+
+  set handle [open $report.before w]
+  dict for {end slack} $before {
+    puts $handle [format "%s %.2f" $end $slack]
+  }
+  close $handle
+
+  # A measurement run leaves hold unrepaired
+  if {[env_or TXS_HOLD_REPAIR 1]} {
+    uplevel 1 $repair
+  } else {
+    puts "Hold census $label: repair left out, TXS_HOLD_REPAIR is 0"
+  }
+
+  array unset ::hold_end_memo
+  set block [ord::get_db_block]
+  set counts [dict create missed 0 met 0 missed_scan 0 met_scan 0]
+  set handle [open $report w]
+  puts $handle "# hold census $label, margin $margin ps: buffer, class, worst slack before of the ends it feeds, ends"
+  foreach name [hold_buffer_names] {
+    if {[dict exists $old_names $name]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set ends {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set ends [hold_net_ends [$iterm getNet]]
+      }
+    }
+    set worst ""
+    set scan 0
+    foreach end $ends {
+      if {[string match */SI $end] || [string match scan_out* $end]} {
+        set scan 1
+      }
+      if {[dict exists $before $end] && ($worst eq "" || [dict get $before $end] < $worst)} {
+        set worst [dict get $before $end]
+      }
+    }
+    set class [expr {$worst ne "" && $worst < $margin ? "missed" : "met"}]
+    dict incr counts $class
+    if {$scan} {
+      dict incr counts ${class}_scan
+    }
+    puts $handle [format "%s %s %s %s" $name $class [expr {$worst eq "" ? ">100" : [format %.1f $worst]}] [join $ends ,]]
+  }
+  close $handle
+  puts "Hold census $label: $missed_before ends under the $margin ps margin before the repair"
+  puts [format "Hold census %s: %d buffers added, %d on ends that missed the margin (%d of them scan), %d on ends that met it (%d scan); %s" \
+    $label [expr {[dict get $counts missed] + [dict get $counts met]}] [dict get $counts missed] \
+    [dict get $counts missed_scan] [dict get $counts met] [dict get $counts met_scan] $report]
 }
