@@ -22,9 +22,17 @@ proc pnr_detailed_route_options {seconds} {
 # Repair on extracted routes, routing and extracting again each round
 # Every net is extracted exactly, as in the final stage, because a quick
 # reading of most nets left 4 ps of setup for the final stage to find.
-proc pnr_repair_routed {rules_file hold_margin route_args} {
+proc pnr_repair_routed {rules_file setup_margin hold_margin route_args} {
   repair_routed_timing -extract_args [list -ext_model_file $rules_file -exact] \
-    -hold_margin $hold_margin -route_args $route_args
+    -setup_margin $setup_margin -hold_margin $hold_margin -hold_args {-hold_missed_only} \
+    -route_args $route_args
+}
+
+# Pad only the ends that miss the margin. Without -hold_missed_only the
+# repair also keeps slack in hand at ends that meet it: on global routes it
+# added 1,800 buffers for 90 ends that missed.
+proc pnr_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -hold_missed_only
 }
 
 proc pnr_count_markers {report} {
