@@ -62,9 +62,7 @@ $(BUILD)/$(1)/$(TOP).def: $(BUILD)/stamps/$(1).sha256
 endef
 
 FLOW_SETTINGS = $(filter-out flow/views%,$(wildcard flow/*.tcl flow/*.mk flow/*.py)) $(TXS_PNR_HOOKS)
-# The ECO's hooks are left out: a sub-make takes them from the environment
-# before the stage rules are read, and they would change the stamps there.
-FLOW_VARIABLES = $(foreach name,$(filter-out TXS_THREADS TXS_ECO_HOOKS,$(filter TXS_%,$(.VARIABLES))),$(name)=$($(name)))
+FLOW_VARIABLES = $(foreach name,$(filter-out TXS_THREADS,$(filter TXS_%,$(.VARIABLES))),$(name)=$($(name)))
 stage_files = $(BUILD)/$(1)/$(TOP).def $(BUILD)/$(1)/$(TOP).v
 
 # With LAYOUT_GIVEN set, the stages have no rules, and the checks below take

@@ -661,7 +661,9 @@ Scan and clock gating
 Every flop of the block is a scan flop (``SDFH``) except the clock mux enables
 and the reset synchronizers, which gives 15,368 scan flops. The flops are
 swapped in after the floorplan and stitched by location after the first global
-placement into sixteen chains, one for each pair of scan ports. In ``shift``
+placement into sixteen chains, one for each pair of scan ports. Once the clock
+tree stands, the clock-tree stage takes the chains apart and stitches them
+again along the tree, on the same ports. In ``shift``
 mode ``scan_mode`` puts ``scan_clk`` on the core and on the APB domain, and
 ``scan_en`` selects the scan input of every flop and holds every clock gate
 open.
@@ -727,10 +729,36 @@ meet these rules:
   carries a chain.
 - No chain ends on the first stage of a synchronizer.
 
-The core is cut into fifteen vertical stripes of equal flop count, with chain
-0 in the westmost stripe. Each chain runs up the west half of its stripe and
-back down the east half, so both of its ends lie near the scan ports on the
-south edge. The 15,288 core flops give 1,019.2 flops a chain. The limit of
+At placement the core is cut into fifteen vertical stripes of equal flop
+count, with chain 0 in the westmost stripe, and each chain runs up the west
+half of its stripe and back down the east half. That order serves placement
+and the early checks, but it crosses from one clock-tree leaf to another at
+almost every other hop, and a hop between leaves needs hold delay wherever
+the capturing leaf is clocked later than the launching one.
+
+The clock-tree stage therefore stitches the chains again, before its timing
+repair:
+
+- The flops are grouped by the tree buffer that drives their clock pin (their
+  leaf). Flops on one leaf share their clock up to that buffer's output, so a
+  hop between them has no skew beyond the leaf net's own.
+- The core's leaves are cut into fifteen vertical stripes of whole leaves, of
+  nearly equal flop count, west to east.
+- Within a stripe the chain starts at the leaf with the latest mean clock
+  arrival at SS and goes on to the nearest leaf whose clock arrives no more
+  than 3 ps later, and to the nearest leaf of all only where none is left.
+- Within a leaf the flops follow each other by nearest neighbour from where
+  the chain enters it.
+- The order of all stripes is cut into fifteen chains that differ by at most
+  one flop. The APB flops form their own chain in the same way.
+
+The buffers that the placement stage put on the old hops are taken out, and
+the stage's repair buffers long new hops and pads with a delay cell each hop
+that still misses the hold margin. The chains' ends no longer lie next to
+the scan ports, so each ``scan_in`` and ``scan_out`` net runs from the south
+edge to its chain.
+
+The 15,288 core flops give 1,019.2 flops a chain. The limit of
 1,040 leaves room for 312 more core flops (about 20 a chain) before a chain
 must be added, and a new chain would change the scan port list.
 
@@ -1321,6 +1349,36 @@ to the top.
 The macros alone draw 70 mA at 0.63 V by these figures. The sign-off power
 adds them to what each macro's own Liberty gives for the workload, so the grid
 is sized for 98.8 mW in the macros, as `Power grid`_ derives.
+
+The layout's timing repair works to these margins, in ps, over the slack that
+the constraints leave after their uncertainty:
+
+.. list-table:: Repair margins
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Repair
+     - Margin
+     - Reason
+   * - Setup, clock tree and global routes
+     - 20
+     - The r64 setup slack at sign-off must stay at least 20 ps.
+   * - Setup, routed wires
+     - 15
+     - Sign-off read the worst r64 path 4.8 ps better than the flow's last
+       report, in two runs.
+   * - Hold, clock tree and global routes
+     - 10
+     - Covers the change of wire delay from estimates to routes.
+   * - Hold, routed wires
+     - 14
+     - Sign-off read the port paths of the core clock at FF 9.6 to 10.5 ps
+       worse than the flow, and the other paths within 1.8 ps. The port
+       budgets count from a register near the mean clock arrival, which
+       the flow chooses for both corners together and sign-off for FF alone.
+
+Every hold repair pads only the ends that miss its margin. An end that
+already meets it gets no delay cell.
 
 
 Estimates

@@ -11,8 +11,6 @@
 
 ifneq ($(ECO_NAME),)
 
-include tools/eco_tools.mk
-
 ifeq ($(ECO_SCOPE),)
 $(error ECO_SCOPE must name the instances that the ECO $(ECO_NAME) may change)
 endif
@@ -82,7 +80,7 @@ $(ECO_BUILD)/cones/patch.tcl: $(BUILD)/stamps/eco_cones.sha256
 
 # Layout steps on the release database, each from the last one's checkpoint
 # $(call eco_step,NAME,SCRIPT,INPUT DATABASE,INPUT FILES)
-ECO_SETTINGS = eco/settings.tcl flow/settings.tcl $(TXS_PNR_HOOKS) $(TXS_ECO_HOOKS) $(CONSTRAINTS) tools/tools.mk tools/eco_tools.mk
+ECO_SETTINGS = eco/settings.tcl flow/settings.tcl $(TXS_PNR_HOOKS) $(CONSTRAINTS) tools/tools.mk
 define eco_step
 $(eval $(call stamp,eco_$(1),$(4) $(2) $(ECO_SETTINGS),$(TOOL_VERSIONS)))
 

@@ -2,18 +2,6 @@
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
-# Layout tool hooks
-# The default keeps to OpenROAD's own command. A tool with options of its own
-# redefines it in the file that TXS_ECO_HOOKS names, which also holds the
-# flow's hooks.
-proc pnr_repair_hold {margin} {
-  repair_timing -hold -hold_margin $margin
-}
-
-if {[env_or TXS_ECO_HOOKS ""] ne ""} {
-  source $::env(TXS_ECO_HOOKS)
-}
-
 # Read a step's input with both corners and every mode
 proc read_eco_input {} {
   if {"SL" ni $::vt_tags} {

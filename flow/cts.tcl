@@ -267,6 +267,12 @@ dict for {name entry} $macro_drivers {
     $name $level [expr {$register_mean - [get_property $pin arrival_max_rise]}]]
 }
 
+# Stitch the chains again along the tree
+# Flops that share a leaf buffer share their clock up to its output, so a hop
+# between them needs no hold delay, while the chains of the placement stage
+# cross from one leaf to another at 44% of their hops.
+source [file join $flow_dir scan_restitch.tcl]
+
 # Time every mode with the tree
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints read once the tree stands.
@@ -281,9 +287,12 @@ report_scenes "After the tree"
 # into the memories needs them.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 repair_design_constants
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 write_db [file join $out_dir $design_top.prehold.odb]
-repair_hold_counted cts 10 [file join $out_dir hold_census.rpt] {pnr_repair_hold 10}
+repair_hold_counted cts $hold_margin [file join $out_dir hold_census.rpt] {
+  hold_delay_at_branches $hold_margin 30 6
+  pnr_repair_hold $hold_margin
+}
 detailed_placement
 check_placement -verbose
 

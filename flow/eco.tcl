@@ -17,14 +17,15 @@ set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${cloc
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
 
 # Read the routed timing
-extract_parasitics -ext_model_file $rules_file {*}$pnr_extract_options
+read_extracted_parasitics [file join $out_dir $design_top.routed.spef]
 report_scenes "Before the ECO"
 
 # Repair the last misses on extracted wires
 # Each round sizes or buffers the failing paths, legalizes the changed cells,
 # routes the touched nets again and extracts every net exactly.
-repair_hold_counted routed 8 [file join $out_dir hold_census.rpt] \
-  {pnr_repair_routed $rules_file 8 [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max]}
+repair_hold_counted routed $routed_hold_margin [file join $out_dir hold_census.rpt] \
+  {pnr_repair_routed $rules_file $routed_setup_margin $routed_hold_margin \
+    [list -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max]}
 
 # Fill the rows
 # Each threshold flavour has its own implant, so each gets fillers of its own.

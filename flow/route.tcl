@@ -38,8 +38,11 @@ report_scenes "After global routing"
 
 # Repair timing on the global routes, then route the changes again
 repair_design_constants
-repair_timing -setup -repair_tns 100
-repair_hold_counted global_route 10 [file join $out_dir hold_census.rpt] {pnr_repair_hold 10}
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_hold_counted global_route $hold_margin [file join $out_dir hold_census.rpt] {
+  hold_delay_at_branches $hold_margin 30 6
+  pnr_repair_hold $hold_margin
+}
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -74,7 +77,7 @@ puts "Router markers: [pnr_count_markers [file join $out_dir route_check.rpt]]"
 
 # Report timing on extracted wires
 # The misses left here are the ECO stage's to repair.
-extract_parasitics -ext_model_file $rules_file {*}$pnr_extract_options
+read_extracted_parasitics [file join $out_dir $design_top.spef]
 report_scenes "After routing"
 foreach scene $timing_scenes {
   report_checks -path_delay max -scene $scene -group_path_count 5 -sort_by_slack \

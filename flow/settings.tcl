@@ -303,7 +303,7 @@ proc pnr_detailed_route_options {seconds} {
   return {}
 }
 
-proc pnr_repair_routed {rules_file hold_margin route_args} {
+proc pnr_repair_routed {rules_file setup_margin hold_margin route_args} {
   puts "No repair on extracted routes: the repair on global routes stands"
 }
 
@@ -333,6 +333,17 @@ proc apply_timing_settings {} {
   set_wire_rc -clock -layer M5
   set_dont_use $::dont_use_cells
 }
+
+# Repair margins, in ps
+# Setup repair aims past the clock, because sign-off's r64 setup must stay
+# at least 20 ps. The hold margin on placement and global routes is 10 ps on
+# top of the 8 ps hold uncertainty. On routed wires it is 14 ps, because
+# sign-off read the worst port hold paths at FF up to 10 ps worse than the
+# flow's last report.
+set setup_margin 20
+set routed_setup_margin 15
+set hold_margin 10
+set routed_hold_margin 14
 
 # Cells the optimizer must not pick
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* ICG* SDFL*}
@@ -400,6 +411,103 @@ proc save_stage {stage} {
   puts "Saved the $stage stage as $base.odb, .def and .v"
 }
 
+# Extracted parasitics
+# extract_parasitics annotates none of the mode scenes, so until its SPEF is
+# read back, the timer keeps the estimates it had, or none in a new session,
+# where every mode then read hold 20 to 40 ps worse and setup 60 ps better.
+proc read_extracted_parasitics {spef} {
+  extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules] {*}$::pnr_extract_options
+  write_spef $spef
+  read_spef $spef
+}
+
+# Hold delay off setup-critical branches
+# Hold repair puts its delay cells at the endpoint, which lengthens every
+# path into it. Where that would take the setup slack into the endpoint
+# below a guard, as at the script-load registers, whose enable comes from
+# sl_valid over a wide net, the delay goes instead before the latest cell
+# input of the hold path whose own setup slack covers it. A delay cell takes
+# about three times as long at SS as at FF, so an end that misses hold by d
+# at FF is moved when its setup slack is under 3d plus the guard. Each round
+# adds one delay cell to each such end, and the hold repair after it mends
+# the rest.
+set branch_delay_cell HB1xp67_ASAP7_75t_R
+set branch_delay_ratio 3.0
+
+proc worst_setup_slack {pin to} {
+  set worst ""
+  foreach scene [lsearch -all -inline -glob $::timing_scenes *_slow] {
+    if {$to} {
+      set path [lindex [find_timing_paths -path_delay max -to $pin -scene $scene -sort_by_slack] 0]
+    } else {
+      set path [lindex [find_timing_paths -path_delay max -through $pin -scene $scene -sort_by_slack] 0]
+    }
+    if {$path ne ""} {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+proc hold_delay_at_branches {margin setup_guard rounds} {
+  set added 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set ends [dict create]
+    foreach scene [lsearch -all -inline -glob $::timing_scenes *_fast] {
+      foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $margin] {
+        set end [get_full_name [get_property $path endpoint]]
+        if {![dict exists $ends $end] || [get_property $path slack] < [get_property [dict get $ends $end] slack]} {
+          dict set ends $end $path
+        }
+      }
+    }
+    set moved 0
+    dict for {end path} $ends {
+      set end_pin [get_property $path endpoint]
+      set need [expr {$::branch_delay_ratio * ($margin - [get_property $path slack]) + $setup_guard}]
+      set setup [worst_setup_slack $end_pin 1]
+      if {$setup eq "" || $setup >= $need} {
+        continue
+      }
+      set points [get_property $path points]
+      for {set index [expr {[llength $points] - 2}]} {$index > 0} {incr index -1} {
+        set pin [get_property [lindex $points $index] pin]
+        if {[get_property $pin direction] ne "input"} {
+          continue
+        }
+        set branch_setup [worst_setup_slack $pin 0]
+        if {$branch_setup ne "" && $branch_setup < $need} {
+          continue
+        }
+        set name [get_full_name $pin]
+        set inst [[ord::get_db_block] findInst [regsub {/[^/]+$} $name {}]]
+        if {$inst eq "NULL"} {
+          continue
+        }
+        lassign [[$inst findITerm [regsub {^.*/} $name {}]] getAvgXY] found x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        if {[catch {insert_buffer -buffer_cell $::branch_delay_cell -load_pins [list $pin] \
+          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+          -buffer_name hold_branch -net_name hold_branch_net}]} {
+          continue
+        }
+        incr moved
+        break
+      }
+    }
+    puts "Hold delay off setup-critical branches, round [expr {$round + 1}]: [dict size $ends] ends under $margin ps, $moved delay cells added"
+    incr added $moved
+    if {$moved == 0} {
+      break
+    }
+  }
+  return $added
+}
+
 # Hold repair census
 # The worst hold slack of every endpoint under 100 ps over all scenes, as a
 # dict from endpoint pin or port to slack
@@ -421,7 +529,7 @@ proc hold_end_slacks {} {
 proc hold_buffer_names {} {
   set names {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    if {[regexp {^hold(_branch)?[0-9]+$} [$inst getName]]} {
       lappend names [$inst getName]
     }
   }

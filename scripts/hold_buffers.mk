@@ -2,6 +2,10 @@
 
 HOLD_BUFFER_REPORT = $(BUILD)/final/hold_buffers.rpt
 
+# Release targets: named hold buffers in all and on scan-shift paths
+HOLD_BUFFER_MAX ?= 3000
+HOLD_SCAN_MAX ?= 1000
+
 .PHONY: hold-buffers
 
 # Count the hold buffers of the final database by the paths they sit on.
@@ -14,7 +18,8 @@ hold-buffers:
 	done
 	TXS_CHECK_DB=$(BUILD)/final/$(TOP).odb TXS_CHECK_SPEF=$(BUILD)/final/$(TOP).spef \
 		TXS_CHECK_REPORT=$(HOLD_BUFFER_REPORT) TXS_SDC=$(TXS_SDC) TXS_THREADS=$(THREADS) \
-		$(PNR) scripts/hold_buffers.tcl || { rm -f $(HOLD_BUFFER_REPORT); exit 1; }
+		TXS_HOLD_BUFFER_MAX=$(HOLD_BUFFER_MAX) TXS_HOLD_SCAN_MAX=$(HOLD_SCAN_MAX) \
+		$(PNR) scripts/hold_buffers.tcl
 	@echo "hold-buffers: $(HOLD_BUFFER_REPORT)"
 
 # Hold slack of every scan hop, split by clock-tree leaf. SCAN_HOPS_DB and
@@ -31,3 +36,23 @@ scan-hops:
 		TXS_CHECK_REPORT=$(SCAN_HOPS_REPORT) TXS_SDC=$(TXS_SDC) TXS_THREADS=$(THREADS) \
 		$(PNR) scripts/scan_hops.tcl
 	@cat $(SCAN_HOPS_REPORT)
+
+# Hold at FF of every end in sign-off's hold reports, read in the flow on the
+# final layout. SIGNOFF_REPORTS names the sign-off run that is compared.
+SIGNOFF_REPORTS ?= $(BUILD)/signoff/$(TOP)
+
+.PHONY: hold-correlation
+
+hold-correlation:
+	@echo "hold-correlation: $(SIGNOFF_REPORTS) against $(BUILD)/final"
+	@rm -f $(BUILD)/final/hold_ends.txt
+	@for mode in r64 r32 shift; do \
+		report=$(SIGNOFF_REPORTS)/timing/$$mode/FF/hold.rpt; \
+		test -s $$report || { echo "hold-correlation: no $$report"; exit 1; }; \
+		awk -v mode=$$mode '/^Endpoint:/ {end = $$2} /slack \(/ && end != "" {print mode, end, $$1; end = ""}' $$report \
+			>> $(BUILD)/final/hold_ends.txt; \
+	done
+	TXS_CHECK_DB=$(BUILD)/final/$(TOP).odb TXS_CHECK_SPEF=$(BUILD)/final/$(TOP).spef \
+		TXS_CHECK_ENDPOINTS=$(BUILD)/final/hold_ends.txt TXS_CHECK_REPORT=$(BUILD)/final/hold_correlation.rpt \
+		TXS_SDC=$(TXS_SDC) TXS_THREADS=$(THREADS) $(PNR) scripts/hold_correlation.tcl
+	@cat $(BUILD)/final/hold_correlation.rpt

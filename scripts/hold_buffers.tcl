@@ -22,12 +22,13 @@ set dbu [$block getDbUnitsPerMicron]
 puts "Counting the hold buffers of $db_file"
 
 # Find the hold buffers both ways
-# Hold repair names its buffers holdN, but timing repair can size other
+# Hold repair names its buffers holdN, and the flow's own delay cells off
+# setup-critical branches are hold_branchN, but timing repair can size other
 # buffers down to HB delay cells and a holdN buffer up to a plain one, so
 # the name and the cell are each counted.
 set buffers [dict create]
 foreach inst [$block getInsts] {
-  set named [regexp {^hold[0-9]+$} [$inst getName]]
+  set named [regexp {^hold(_branch)?[0-9]+$} [$inst getName]]
   set delay_cell [string match HB* [[$inst getMaster] getName]]
   if {$named || $delay_cell} {
     dict set buffers [$inst getName] [dict create inst $inst named $named delay_cell $delay_cell \
@@ -500,4 +501,18 @@ foreach method $methods {
   puts [string trimright $line ,]
 }
 puts "Wrote $report_file"
-exit 0
+
+# Hold the named buffers to the release's targets
+set limit_total [env_required TXS_HOLD_BUFFER_MAX]
+set limit_scan [env_required TXS_HOLD_SCAN_MAX]
+lassign [sums named {"scan" in [dict get $entry classes]}] scan_count
+set failed 0
+foreach {name count limit} [list total [dict get $totals named] $limit_total scan_shift $scan_count $limit_scan] {
+  if {$count > $limit} {
+    puts "FAIL hold_buffers.$name: $count named hold buffers, at most $limit"
+    set failed 1
+  } else {
+    puts "PASS hold_buffers.$name: $count named hold buffers, at most $limit"
+  }
+}
+exit $failed

@@ -26,7 +26,7 @@ switch -- $parasitics {
     estimate_parasitics -placement
   }
   extract {
-    extract_parasitics -ext_model_file [file join $platform_dir rcx_patterns.rules] {*}$pnr_extract_options
+    read_extracted_parasitics [file rootname $report_file].spef
   }
   default {
     if {![file isfile $parasitics]} {
@@ -95,7 +95,9 @@ foreach scene [lsearch -all -inline -glob $timing_scenes *_fast] {
     set slack [get_property $path slack]
     if {![dict exists $hops $name]} {
       set same [expr {[clock_leaf $capture] ne "" && [clock_leaf $capture] eq [clock_leaf $launch]}]
-      dict set hops $name [dict create same $same buffers [hop_buffers $capture]]
+      dict set hops $name [dict create same $same buffers [hop_buffers $capture] launch [$launch getName] \
+        skew [expr {[get_property [get_pins [$capture getName]/CLK] arrival_max_rise] \
+          - [get_property [get_pins [$launch getName]/CLK] arrival_max_rise]}]]
     }
     dict set hops $name $scene $slack
   }
@@ -138,6 +140,20 @@ foreach scene [lsearch -all -inline -glob $timing_scenes *_fast] {
       }
     }
     puts $report [bucket_row $label $slacks $buffers]
+  }
+}
+
+# List every hop that carries a delay cell, with what it would have been
+# without them, in the first fast scene
+set scene [lindex [lsearch -all -inline -glob $timing_scenes *_fast] 0]
+puts $report ""
+puts $report "Hops with delay cells, $scene: capture flop, launch flop, leaf, late clock arrival of the capture"
+puts $report "flop less the launch flop's at SS without derate, slack now, delay cells"
+dict for {name entry} $hops {
+  if {[dict get $entry buffers] > 0 && [dict exists $entry $scene]} {
+    puts $report [format "  %s from %s: %s, %+.1f ps, slack %.1f ps, %d cells" $name [dict get $entry launch] \
+      [expr {[dict get $entry same] ? "one leaf" : "across leaves"}] [dict get $entry skew] \
+      [dict get $entry $scene] [dict get $entry buffers]]
   }
 }
 close $report

@@ -27,7 +27,7 @@ model = ["macros/fakeregfile_128x64.v"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first global placement; scan_out is tied low in the RTL until then"
+reason = "scan flops are swapped in after the floorplan, stitched after the first global placement and stitched again along the clock tree; scan_out is tied low in the RTL until then"
 
 # crossings in shift mode
 [[crossing]]
