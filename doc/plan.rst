@@ -745,10 +745,12 @@ repair:
 - The core's leaves are cut into fifteen vertical stripes of whole leaves, of
   nearly equal flop count, west to east.
 - Within a stripe the chain starts at the leaf with the latest mean clock
-  arrival at SS and goes on to the nearest leaf whose clock arrives no more
-  than 3 ps later, and to the nearest leaf of all only where none is left.
+  arrival at SS and goes on from its last flop to the nearest leaf whose
+  clock arrives no more than 3 ps later, and to the nearest leaf of all only
+  where none is left.
 - Within a leaf the flops follow each other by nearest neighbour from where
-  the chain enters it.
+  the chain enters it, and any stretch whose reversal shortens the path is
+  reversed.
 - The order of all stripes is cut into fifteen chains that differ by at most
   one flop. The APB flops form their own chain in the same way.
 
@@ -775,34 +777,53 @@ shift period. At the limit of 1,040 flops it would take 10.4 us.
 Measured chains
 ~~~~~~~~~~~~~~~
 
-These lengths were traced on the placed layout, the routed layout and its
-netlist of run ``m2-route``. Repair had added inverter pairs to some chains by
-then, which change neither length nor polarity.
+The placement stage's chains were traced on the placed layout, the routed
+layout and its netlist of run ``m2-route``. The chains stitched along the tree
+were traced on the routed layout and final netlist of run ``closure-4``, where
+the stripes of whole leaves put the extra flops on chains 0 to 2. Repair can
+add buffers or inverter pairs to a hop, which change neither length nor
+polarity.
 
 .. list-table:: Chain lengths
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 20 20 20 20 20
 
    * - Chains
      - Domain
      - Flops each
      - Polarity
      - Flops in all
+     - Layout
    * - 0 to 3, 5 to 8, 10 to 13
      - core
      - 1,019
      - inverting
      - 12,228
+     - placed (``m2-route``)
    * - 4, 9, 14
      - core
      - 1,020
      - non-inverting
      - 3,060
+     - placed (``m2-route``)
+   * - 0 to 2
+     - core
+     - 1,020
+     - non-inverting
+     - 3,060
+     - routed (``closure-4``)
+   * - 3 to 14
+     - core
+     - 1,019
+     - inverting
+     - 12,228
+     - routed (``closure-4``)
    * - 15
      - APB
      - 80
      - non-inverting
      - 80
+     - both
 
 You can check the chains of a layout with ``make check-floorplan`` (placed)
 and ``make check-routed`` (routed), which trace every chain from its
@@ -1378,7 +1399,9 @@ the constraints leave after their uncertainty:
        the flow chooses for both corners together and sign-off for FF alone.
 
 Every hold repair pads only the ends that miss its margin. An end that
-already meets it gets no delay cell.
+already meets it gets no delay cell. On global routes, after the setup
+repair, the setup slack beyond the 20 ps margin is given back for power by
+sizing cells down and to slower thresholds, before the hold repair.
 
 
 Estimates

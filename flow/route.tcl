@@ -39,6 +39,11 @@ report_scenes "After global routing"
 # Repair timing on the global routes, then route the changes again
 repair_design_constants
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Give the setup slack beyond the margin back for power
+# Sizing down cells off the critical paths lowers their input and internal
+# power, and the hold repair that follows sees the smaller cells.
+repair_timing -recover_power 100 -setup_margin $setup_margin
 repair_hold_counted global_route $hold_margin [file join $out_dir hold_census.rpt] {
   hold_delay_at_branches $hold_margin 30 6
   pnr_repair_hold $hold_margin

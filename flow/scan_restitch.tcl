@@ -134,50 +134,48 @@ proc leaf_groups {flops} {
       set arrival [expr {$arrival + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
     }
     set count [llength $insts]
-    lappend groups [list $leaf $insts [expr {$x / $count}] [expr {$y / $count}] [expr {$arrival / $count}]]
+    set xs [lmap inst $insts {lindex [$inst getLocation] 0}]
+    set ys [lmap inst $insts {lindex [$inst getLocation] 1}]
+    set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    lappend groups [list $leaf $insts [expr {$x / $count}] [expr {$y / $count}] [expr {$arrival / $count}] $box]
   }
   return $groups
 }
 
-# Order leaves from the latest clock towards the earliest: from each leaf
-# the chain goes on to the nearest leaf whose clock arrives no later, so
-# that a hop between leaves captures on an earlier clock than it launches
-# on, and to the nearest of the others only where none is left.
-proc order_groups {groups} {
-  set left [lsort -real -decreasing -index 4 $groups]
-  set current [lindex $left 0]
-  set ordered [list $current]
-  set left [lrange $left 1 end]
-  while {[llength $left] > 0} {
-    lassign $current leaf insts x y arrival
-    set best ""
-    set best_distance ""
-    set best_any ""
-    set best_any_distance ""
-    set index 0
-    foreach group $left {
-      set distance [expr {abs([lindex $group 2] - $x) + abs([lindex $group 3] - $y)}]
-      if {[lindex $group 4] <= $arrival + $::arrival_tolerance && ($best eq "" || $distance < $best_distance)} {
-        set best $index
-        set best_distance $distance
+# Shorten an open path of flops that starts at its first flop: reverse any
+# stretch whose reversal shortens the path, until none does
+proc shorten_path {order} {
+  set points [lmap inst $order {$inst getLocation}]
+  set count [llength $points]
+  set improved 1
+  while {$improved} {
+    set improved 0
+    for {set i 1} {$i < $count - 1} {incr i} {
+      lassign [lindex $points [expr {$i - 1}]] ax ay
+      lassign [lindex $points $i] bx by
+      for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+        lassign [lindex $points $j] cx cy
+        set before [expr {abs($bx - $ax) + abs($by - $ay)}]
+        set after [expr {abs($cx - $ax) + abs($cy - $ay)}]
+        if {$j < $count - 1} {
+          lassign [lindex $points [expr {$j + 1}]] dx dy
+          set before [expr {$before + abs($dx - $cx) + abs($dy - $cy)}]
+          set after [expr {$after + abs($dx - $bx) + abs($dy - $by)}]
+        }
+        if {$after < $before} {
+          set points [concat [lrange $points 0 [expr {$i - 1}]] [lreverse [lrange $points $i $j]] [lrange $points [expr {$j + 1}] end]]
+          set order [concat [lrange $order 0 [expr {$i - 1}]] [lreverse [lrange $order $i $j]] [lrange $order [expr {$j + 1}] end]]
+          lassign [lindex $points $i] bx by
+          set improved 1
+        }
       }
-      if {$best_any eq "" || $distance < $best_any_distance} {
-        set best_any $index
-        set best_any_distance $distance
-      }
-      incr index
     }
-    if {$best eq ""} {
-      set best $best_any
-    }
-    set current [lindex $left $best]
-    lappend ordered $current
-    set left [lreplace $left $best $best]
   }
-  return $ordered
+  return $order
 }
 
-# Order the flops of one leaf by nearest neighbour from where the chain is
+# Order the flops of one leaf from where the chain enters it: nearest
+# neighbour first, then shortened
 proc order_flops {insts x y} {
   set left $insts
   set order {}
@@ -199,21 +197,58 @@ proc order_flops {insts x y} {
     set left [lreplace $left $best $best]
     lassign [$inst getLocation] x y
   }
-  return $order
+  return [shorten_path $order]
 }
 
+# Distance from a point to the box of a leaf's flops
+proc box_distance {group x y} {
+  lassign [lindex $group 5] x0 y0 x1 y1
+  set dx [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0)}]
+  set dy [expr {$y < $y0 ? $y0 - $y : ($y > $y1 ? $y - $y1 : 0)}]
+  return [expr {$dx + $dy}]
+}
+
+# Order leaves from the latest clock towards the earliest: from each leaf
+# the chain goes on to the nearest leaf, measured from its last flop, whose
+# clock arrives no later, so that a hop between leaves captures on an
+# earlier clock than it launches on, and to the nearest of the others only
+# where none is left. Each leaf's flops follow from where the chain enters.
 proc flop_sequence {groups} {
+  set left [lsort -real -decreasing -index 4 $groups]
+  set current [lindex $left 0]
+  set left [lrange $left 1 end]
+  lassign $current leaf insts x y arrival
   set sequence {}
-  set x ""
-  foreach group $groups {
-    lassign $group leaf insts group_x group_y arrival
-    if {$x eq ""} {
-      set x $group_x
-      set y $group_y
-    }
-    set order [order_flops $insts $x $y]
-    lassign [[lindex $order end] getLocation] x y
+  while 1 {
+    set order [order_flops [lindex $current 1] $x $y]
     set sequence [concat $sequence $order]
+    lassign [[lindex $order end] getLocation] x y
+    if {[llength $left] == 0} {
+      break
+    }
+    set arrival [lindex $current 4]
+    set best ""
+    set best_distance ""
+    set best_any ""
+    set best_any_distance ""
+    set index 0
+    foreach group $left {
+      set distance [box_distance $group $x $y]
+      if {[lindex $group 4] <= $arrival + $::arrival_tolerance && ($best eq "" || $distance < $best_distance)} {
+        set best $index
+        set best_distance $distance
+      }
+      if {$best_any eq "" || $distance < $best_any_distance} {
+        set best_any $index
+        set best_any_distance $distance
+      }
+      incr index
+    }
+    if {$best eq ""} {
+      set best $best_any
+    }
+    set current [lindex $left $best]
+    set left [lreplace $left $best $best]
   }
   return $sequence
 }
@@ -234,7 +269,7 @@ foreach group $core_groups {
 set sequence {}
 for {set stripe 0} {$stripe < $core_chain_count} {incr stripe} {
   if {[dict exists $stripes $stripe]} {
-    set sequence [concat $sequence [flop_sequence [order_groups [dict get $stripes $stripe]]]]
+    set sequence [concat $sequence [flop_sequence [dict get $stripes $stripe]]]
   }
 }
 
@@ -246,7 +281,7 @@ for {set index 0} {$index < $core_chain_count} {incr index} {
   lappend chains [lrange $sequence $first [expr {$first + $length - 1}]]
   incr first $length
 }
-lappend chains [flop_sequence [order_groups [leaf_groups $apb_flops]]]
+lappend chains [flop_sequence [leaf_groups $apb_flops]]
 
 # Stitch the chains again on the same ports and gates
 set hops 0

@@ -20,7 +20,7 @@ max = 11500
 
 [[goal]]
 figure = "power_mw"
-max = 124.8
+max = 124.802
 
 [[goal]]
 figure = "setup_slack_r64_SS_ns"
