@@ -2,8 +2,9 @@ Integration notes
 =================
 
 ``txsched`` is one flat hard block of about 65,000 cells and 14 memory
-macros. Release 1.2 (run ``stat-clear-1``) has the die of release 1.1,
-172.854 x 274.050 um, with the long edges east and west. It abuts the link layer on its east edge, takes script
+macros. Release 1.3 (run ``closure-5``) has the die of releases 1.1 and
+1.2, 172.854 x 274.050 um, with the long edges east and west, and its LEF
+abstract is byte for byte release 1.2's. It abuts the link layer on its east edge, takes script
 loads from host DMA on its west edge, and has its clocks, resets, APB and scan
 ports on its south edge. What you see at the ports is specified in
 :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
@@ -74,9 +75,9 @@ or from the Pad layer above. The static IR drop of the block is computed with
 all its M9 pin shapes held at the supply, so the drop from your supply to those
 shapes counts against the part of the 3% limit that the top keeps.
 
-In run ``stat-clear-1`` the block's own drop at the workload's power of
-124.8 mW (TT, 0.7 V) was 1.59% (11.1 mV) on VDD and 1.41% (9.9 mV) on VSS,
-which leaves the top 9.9 mV and 11.1 mV of the 21 mV limit. The worst cells are clock
+In run ``closure-5`` the block's own drop at the workload's power of
+124.75 mW (TT, 0.7 V) was 1.02% (7.2 mV) on VDD and 1.04% (7.3 mV) on VSS,
+which leaves the top 13.8 mV and 13.7 mV of the 21 mV limit. The worst cells are clock
 buffers at row ends beside the macros. If you feed the straps only at points,
 add the drop along M9 to your share: with a point every 40 um on each strap
 the block read 1.58% and 1.86% on the layout of run ``grid-3``, by OpenROAD's
@@ -118,7 +119,7 @@ port buffer (``BUFx6f_ASAP7_75t_SL``). The core tree starts at the mux output,
 so one tree serves both PLL ports, and its latency counts from whichever of
 them runs.
 
-.. list-table:: Core tree at the register clock pins (run ``stat-clear-1``)
+.. list-table:: Core tree at the register clock pins (run ``closure-5``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -128,29 +129,29 @@ them runs.
      - Latest (insertion)
      - Skew
    * - ``r64`` at SS
-     - 279.6 ps
-     - 300.2 ps
-     - 323.8 ps
-     - 44.2 ps
+     - 291.3 ps
+     - 305.4 ps
+     - 326.4 ps
+     - 35.1 ps
    * - ``r64`` at FF
-     - 183.6 ps
-     - 203.4 ps
-     - 225.9 ps
-     - 42.3 ps
+     - 191.2 ps
+     - 206.3 ps
+     - 227.0 ps
+     - 35.8 ps
    * - ``r32`` at SS
-     - 279.4 ps
-     - 299.9 ps
-     - 323.6 ps
-     - 44.2 ps
+     - 291.9 ps
+     - 305.9 ps
+     - 326.9 ps
+     - 35.0 ps
    * - ``r32`` at FF
-     - 182.6 ps
-     - 202.5 ps
-     - 225.0 ps
-     - 42.4 ps
+     - 190.7 ps
+     - 205.8 ps
+     - 226.5 ps
+     - 35.8 ps
 
-The tree's cells and places are those of release 1.1. The ECO's detailed
-route moved the wires of two trunk nets and one memory clock net, which put
-the arrivals 2 to 4 ps later than in release 1.1.
+Release 1.3 builds the tree again with the settings of release 1.2. Its
+arrivals lie 1 to 12 ps later than release 1.2's and its skew is 6 to 9 ps
+smaller.
 
 The figures count registers alone. The clock pins of the memories are tapped
 earlier for hold and are not part of them. The branch gates and the combining
@@ -334,7 +335,7 @@ rest on them are estimates:
 * timing of the paths into and out of the memories, in the sign-off of the
   block and in the Liberty views,
 * the hold buffers in front of the memory inputs,
-* the power of the block (124.8 mW in the workload of run ``stat-clear-1``,
+* the power of the block (124.75 mW in the workload of run ``closure-5``,
   98.8 mW of it in the macros) and its static IR drop,
 * DRC and LVS, which do not see inside the empty memory cells of the GDS.
 

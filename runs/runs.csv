@@ -37,3 +37,12 @@ stat-clear-1,2026-12-23,cf91be3 on the closure-2 database,sign-off of the ECO,20
 closure-3,2026-12-23,770c7e2,make signoff (release 1.1 layout),17.9,0,10.7,0,0,11668,clean clone and empty build; same DEF and netlist as closure-2; SIGNOFF PASS txsched with 29 checks; record 18 of 18; rate-switch phases open
 closure-3-eco,2026-12-23,770c7e2,make signoff (ECO layout),20.0,0,8.8,0,0,11678,same DEF netlist and SPEF as stat-clear-1; SIGNOFF PASS txsched_stat_clear with 30 checks; record 18 of 18; rate-switch phases open; hand-off manifest stopped on a missing stamp (fixed in 9911dac)
 release-3,2026-12-23,a968c19 (clean build of both layouts),sign-off --release of the ECO,20.0,0,8.8,0,0,11678,SIGNOFF PASS txsched_stat_clear with 30 checks; record 18 of 18 against stat-clear-1; frozen table and the ECO's goals pass
+hold-base,2026-12-23,66c73c0 (folded RTL with the 1.2 flow),final,11.3,0,10.6,5,0,,flow figures; 5806 holdN (4192 on scan shift) in 77856 cells; repairs after the tree gave 3791 of 3987 buffers to ends that met the margin
+hold-nohold,2026-12-23,66c73c0 with TXS_HOLD_REPAIR=0 (4 threads),routing,,,,,,,scan hops without hold repair: 6814 of 15352 across leaves; 187 below 0 and 762 under 10 ps all across leaves
+recover-1,2026-12-23,66c73c0 with the leaf restitch in arrival tiers and missed-only hold repair,final,7.6,0,8.2,,0,,863 holdN (54 scan); 72978 cells; sign-off slack setup +12.4 hold -1.3 (ll_cr_data[1])
+recover-2,2026-12-23,nearest no-later leaf; setup margins 20 and 15; routed hold margin 14,final,26.0,0,14.0,2,0,,1081 holdN (138 scan); 73217 cells; sign-off slack setup +30.8 hold +4.2; hold correlation measured
+recover-3,2026-12-23,7621cd3,final,37.8,0,14.0,5,0,,1212 holdN (152 scan); 73285 cells; sign-off slack setup +47.8 hold +3.5
+closure-4,2026-12-23,7621cd3 (clean clone),make signoff,37.8,0,14.0,5,0,11371,same DEF as recover-3; SIGNOFF FAIL on the power goal alone (124.93 mW against 124.8); rate-switch phases open; LEF equal to 1.2's
+recover-4,2026-12-23,6eb95bb,final,16.5,0,14.1,,0,,1099 holdN (109 scan); 72492 cells in the flow; sign-off setup +28.0 hold +7.2 power 124.75 mW
+closure-5,2026-12-23,6eb95bb (clean clone),make signoff,16.5,0,14.1,,0,11316,same DEF as recover-4; SIGNOFF PASS txsched with 28 checks; goals 7 of 7; 73008 cells; 1099 holdN; rate-switch phases open; LEF equal to 1.2's
+release-4,2026-12-23,6eb95bb (build of closure-5),sign-off --release,28.0,0,7.2,,0,11316,SIGNOFF PASS txsched with 29 checks; record 18 of 18
