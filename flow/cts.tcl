@@ -273,6 +273,9 @@ dict for {name entry} $macro_drivers {
 # cross from one leaf to another at 44% of their hops.
 source [file join $flow_dir scan_restitch.tcl]
 
+# Keep repair off the spare flops, now that the tree has hung them on leaves
+set_dont_touch [get_cells ${spare_prefix}_*]
+
 # Time every mode with the tree
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints read once the tree stands.

@@ -85,6 +85,9 @@ foreach port [get_ports $constant_ports] {
     -buffer_name port_buffer -net_name port_net
 }
 
+# Add the spare cell groups
+source [file join $flow_dir spares.tcl]
+
 # Repair slew, capacitance and fanout, the constant nets included
 estimate_parasitics -placement
 repair_design_constants

@@ -10,7 +10,7 @@ set core_flops {}
 set apb_flops {}
 set first_stages [dict create]
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]

@@ -10,7 +10,7 @@ set groups [dict create]
 set first_stages [dict create]
 set flop_count 0
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} {
     continue
   }
   set root [clock_root [$inst findITerm CLK]]

@@ -393,6 +393,44 @@ set scan_buffer_leaf BUFx4_ASAP7_75t_R
 set scan_buffer_trunk BUFx8_ASAP7_75t_R
 set scan_tree_fanout 24
 
+# Spare cells
+# One group's mix, as master and count. The flops hang on the core clock.
+# Inputs of the NOR-type gates go to the group's tie-high cell and all other
+# inputs to its tie-low cell, which leaves each gate's off stack in series.
+set spare_prefix spare
+set spare_mix {
+  SDFHx1_ASAP7_75t_R  1
+  INVx2_ASAP7_75t_R   2
+  NAND2x1_ASAP7_75t_R 2
+  NOR2x1_ASAP7_75t_R  2
+  AOI22x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R  1
+  AOI21x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R  1
+  BUFx4_ASAP7_75t_R   1
+  HB1xp67_ASAP7_75t_R 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_tie_high_masters {NOR2x1_ASAP7_75t_R OAI21x1_ASAP7_75t_R}
+
+# Largest distance from a register to its nearest group, in um
+set spare_control_units {u_credits u_window u_calendar u_apb_regs}
+set spare_reach 32.0
+set spare_control_reach 20.0
+set spare_reach_margin 1.0
+
+# Group keep-outs and spacing, in um
+set spare_pin_clearance 2.0
+set spare_clock_clearance 10.0
+set spare_clock_root_room 25.0
+set spare_row_end 0.3
+set spare_spacing 1.0
+set spare_group_rows 3
+set spare_group_extent 6.0
+set spare_group_max 200
+
 # Stage input and output
 proc read_stage_input {} {
   set input [env_required TXS_IN_DB]
