@@ -13,7 +13,7 @@ SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CONSTRAINTS := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-.PHONY: check-clock-tree check-slvt check-routed picture all synth floorplan place cts route eco final check-floorplan equiv early bench model ci signoff handoff clean FORCE
+.PHONY: check-clock-tree check-slvt check-routed check-spares check-spares-routed picture all synth floorplan place cts route eco final check-floorplan equiv early bench model ci signoff handoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth
@@ -94,6 +94,11 @@ $(BUILD)/equiv/pass: $(BUILD)/stamps/equiv.sha256
 	$(EQUIV) --rtl design.json --stages $(BUILD)/synth/stages $(BUILD)/place/$(TOP).v $(BUILD)/equiv
 	@touch $@
 
+# spare cell groups on the placed design
+check-spares: $(BUILD)/place/$(TOP).def
+	@echo "check-spares: $<"
+	TXS_CHECK_DEF=$< TXS_CHECK_STAGE=placed openroad -no_splash -exit scripts/check_spares.tcl
+
 early: $(BUILD)/place/$(TOP).def
 	signoff run $(CONFIG) --early $< --out $(BUILD)/signoff/early -j $(THREADS)
 
@@ -104,7 +109,7 @@ model:
 	FORMAL_BUILD=$(BUILD)/formal formal/run_models.sh
 
 # what CI runs on every landing
-ci: bench place equiv early check-floorplan scan-flush reset-x apb-handshake
+ci: bench place equiv early check-floorplan check-spares scan-flush reset-x apb-handshake
 
 # the whole flow to GDS, then sign-off
 # checks on the final layout
@@ -119,6 +124,9 @@ check-slvt: $(BUILD)/final/$(TOP).def
 check-routed: $(BUILD)/final/$(TOP).def
 	$(FINAL_CHECK) TXS_CHECK_STAGE=routed openroad -no_splash -exit scripts/check_floorplan.tcl
 
+check-spares-routed: $(BUILD)/final/$(TOP).def
+	$(FINAL_CHECK) TXS_CHECK_STAGE=routed openroad -no_splash -exit scripts/check_spares.tcl
+
 # rate switches on the RTL and on the final netlist at SS and FF
 include scripts/rate_switch.mk
 
@@ -128,7 +136,7 @@ include scripts/rate_switch.mk
 # fails at the end if either failed.
 signoff: final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) -k check-clock-tree check-slvt check-routed scan-flush reset-x rate-switch apb-handshake hold-buffers handoff \
+	$(MAKE) -k check-clock-tree check-slvt check-routed check-spares-routed scan-flush reset-x rate-switch apb-handshake hold-buffers handoff \
 		CHECK_NETLIST=$(BUILD)/final/$(TOP).v; echo $$? > $(BUILD)/checks.status
 	@failed=0; \
 	for part in signoff checks; do \

@@ -592,8 +592,11 @@ proc scan_successors {net} {
 # traced at the routed stage as well as after placement.
 if {$stage in {placed routed}} {
   set scan_flops 0
+  set spare_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match ${spare_prefix}_* [$inst getName]]} {
+      incr spare_flops [string match SDFH* [[$inst getMaster] getName]]
+    } elseif {[string match SDFH* [[$inst getMaster] getName]]} {
       incr scan_flops
     }
   }
@@ -660,7 +663,7 @@ if {$stage in {placed routed}} {
   result scan_ports [expr {[llength $chain_faults] == 0 && $scan_chain_count == $scan_port_count}] \
     "[dict size $lengths] chains traced from scan_in to scan_out, $scan_chain_count in the flow settings [lrange $chain_faults 0 3]"
   result scan_coverage [expr {[dict size $chained] == $scan_flops}] \
-    "[dict size $chained] of $scan_flops scan flops in a chain"
+    "[dict size $chained] of $scan_flops scan flops in a chain, $spare_flops spare flops on none"
 
   # APB domain alone on the last port
   set apb_port [expr {$scan_port_count - 1}]

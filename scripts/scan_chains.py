@@ -17,6 +17,7 @@ OUTPUT = re.compile(r"^\s*output\s+(?:reg\s+|wire\s+)?(?:\[[^]]*\]\s*)?([\w\s,]+
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((\s*\..*?)\)\s*;", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
 VT_TWIN = re.compile(r"_75t_(L|SL)$")
+SPARE = re.compile(r"^spare_\d+_")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+\s|[\w\[\]]+)\s*=\s*(\\\S+\s|[\w\[\]']+)\s*;", re.M)
 
 
@@ -131,8 +132,10 @@ def main():
     print(f"scan_chains: reading {args.netlist}")
     pins = output_pins(args.models)
     cells, drivers, aliases, unknown = read_netlist(args.netlist, pins)
-    scan_flops = sum(1 for cell, _ in cells.values() if SCAN_FLOP.match(cell))
-    print(f"scan_chains: {len(cells)} instances, {scan_flops} scan flops")
+    # Spare flops stay off the chains until an ECO uses them.
+    spares = sum(1 for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell) and SPARE.match(name))
+    scan_flops = sum(1 for cell, _ in cells.values() if SCAN_FLOP.match(cell)) - spares
+    print(f"scan_chains: {len(cells)} instances, {scan_flops} scan flops and {spares} spare flops")
     if unknown:
         print(f"scan_chains: no model for {' '.join(sorted(unknown))}")
 
