@@ -3,8 +3,8 @@
 HOLD_BUFFER_REPORT = $(BUILD)/final/hold_buffers.rpt
 
 # Release targets: named hold buffers in all and on scan-shift paths
-HOLD_BUFFER_MAX ?= 3000
-HOLD_SCAN_MAX ?= 1000
+HOLD_BUFFER_MAX ?= 1300
+HOLD_SCAN_MAX ?= 200
 
 .PHONY: hold-buffers
 
@@ -40,19 +40,22 @@ scan-hops:
 # Hold at FF of every end in sign-off's hold reports, read in the flow on the
 # final layout. SIGNOFF_REPORTS names the sign-off run that is compared.
 SIGNOFF_REPORTS ?= $(BUILD)/signoff/$(TOP)
+HOLD_CORRELATION_PATHS = $(BUILD)/final/hold_paths.txt
+HOLD_CORRELATION_REPORT = $(BUILD)/final/hold_correlation.rpt
 
 .PHONY: hold-correlation
 
 hold-correlation:
 	@echo "hold-correlation: $(SIGNOFF_REPORTS) against $(BUILD)/final"
-	@rm -f $(BUILD)/final/hold_ends.txt
+	@rm -f $(HOLD_CORRELATION_PATHS) $(HOLD_CORRELATION_REPORT)
 	@for mode in r64 r32 shift; do \
 		report=$(SIGNOFF_REPORTS)/timing/$$mode/FF/hold.rpt; \
 		test -s $$report || { echo "hold-correlation: no $$report"; exit 1; }; \
-		awk -v mode=$$mode '/^Endpoint:/ {end = $$2} /slack \(/ && end != "" {print mode, end, $$1; end = ""}' $$report \
-			>> $(BUILD)/final/hold_ends.txt; \
+		awk -v mode=$$mode -f scripts/hold_paths.awk $$report >> $(HOLD_CORRELATION_PATHS) \
+			|| { rm -f $(HOLD_CORRELATION_PATHS); exit 1; }; \
+		echo "hold-correlation: $$mode, $$(cut -f1 $(HOLD_CORRELATION_PATHS) | grep -cx $$mode) paths from $$report"; \
 	done
 	TXS_CHECK_DB=$(BUILD)/final/$(TOP).odb TXS_CHECK_SPEF=$(BUILD)/final/$(TOP).spef \
-		TXS_CHECK_ENDPOINTS=$(BUILD)/final/hold_ends.txt TXS_CHECK_REPORT=$(BUILD)/final/hold_correlation.rpt \
+		TXS_CHECK_ENDPOINTS=$(HOLD_CORRELATION_PATHS) TXS_CHECK_REPORT=$(HOLD_CORRELATION_REPORT) \
 		TXS_SDC=$(TXS_SDC) TXS_THREADS=$(THREADS) $(PNR) scripts/hold_correlation.tcl
-	@cat $(BUILD)/final/hold_correlation.rpt
+	@cat $(HOLD_CORRELATION_REPORT)
