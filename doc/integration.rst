@@ -287,6 +287,49 @@ timed test mode, with the port budgets that :doc:`interface` gives for it.
 Capture with ``scan_en`` low is not timed.
 
 
+Spare cells
+-----------
+
+The block carries 124 groups of spare cells for fixes made on metal alone.
+Every group holds one ``SDFHx1``, two ``INVx2``, two ``NAND2x1``, two
+``NOR2x1``, one each of ``AOI22x1``, ``AO22x1``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x1``, ``BUFx4`` and ``HB1xp67``, and its own ``TIELOx1`` and
+``TIEHIx1``, in three stacked rows of 2.43 um. Every function register has a
+group within 32 um, and every control register within 20 um but 222 that
+stand in the keep-outs of the 512-bit channel and the clock mux. The plan's section on spare cells gives the mix and
+the reach with their reasons.
+
+You find the spares by name. Group ``NNN`` is ``spare_NNN_00`` to
+``spare_NNN_13`` (the flop first, then the gates in the order above), with
+the tie cells ``spare_NNN_tie_low`` and ``spare_NNN_tie_high`` on the nets
+``spare_NNN_low`` and ``spare_NNN_high``. The inputs of ``NOR2x1`` and ``OAI21x1`` are on the tie-high net and
+all other inputs on the tie-low net. Every spare output is open. The flop's
+clock is on its nearest leaf of the core tree, so a fix that uses it leaves
+the tree as it is. Its ``D``, ``SI`` and ``SE`` are tied low, and it is on no
+scan chain. ``make check-spares`` (placed design) and ``make
+check-spares-routed`` (final layout) list the groups and hold them to the
+plan.
+
+A fix uses a spare as follows:
+
+1. Pick the groups nearest the logic to change, by the spares' places in the
+   DEF.
+2. Disconnect the spare inputs that the fix needs from their tie net and
+   connect them to the signals. Connect the spare outputs to the loads,
+   which are disconnected from their old drivers.
+3. For a new state bit, keep the flop's clock as it is, and either leave it
+   off the chains or connect ``SI``, ``SE`` and ``QN`` into a chain of 1,019
+   flops.
+4. Route the changed nets again on M2 to M7 and leave everything else in
+   place.
+
+The change stays on the signal layers. The cells, their places, fill, decaps
+and taps, M1 with the cell pins and rails, V0 and what lies below it do not
+change, nor do the power grid and the reserved M7 tracks. Because the router
+reaches every pin by V1 from M2, every tie net and every rewired net runs
+on V1 and above.
+
+
 Timing models and views
 -----------------------
 

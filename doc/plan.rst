@@ -927,6 +927,141 @@ stage sum, and the remaining 30 ps cover growth through routing and hold
 repair. Skew is held to 80 ps, which also bounds the early tap of the macros.
 
 
+Spare cells
+~~~~~~~~~~~
+
+Groups of spare cells are spread over the standard-cell rows, so that a fix
+found after the base layers are made can be wired on metal alone. A fix in
+this block is most likely in the control paths: the credit tracker's
+spendable-credit compare, the pick's eligibility and age terms, the
+calendar's due-time compare and free-node search, and the register file's
+decode and status bits. Those are AND-OR terms with a few inverters, a
+compare bit, now and then an extra state bit, and a hold delay where a new
+path is short. Every group holds the same mix.
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Cell
+     - Count
+     - Use in a fix
+   * - ``SDFHx1``
+     - 1
+     - a new state bit or a retimed condition, of the scan type that the
+       function's flops use, so that a fix can also put it on a chain
+   * - ``INVx2``
+     - 2
+     - polarity, and a second inverter to make a buffer
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - new product and sum terms, the commonest gates of a decode fix
+   * - ``AOI22x1``, ``AO22x1``
+     - 1 each
+     - a 2:1 select or an enable that holds a flop, as synthesis builds the
+       control muxes
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1 each
+     - a term added to or masked out of an existing condition
+   * - ``XOR2x1``
+     - 1
+     - a compare or count bit in the credit tracker or the calendar
+   * - ``BUFx4``
+     - 1
+     - drive for a long fix wire or a split fanout
+   * - ``HB1xp67``
+     - 1
+     - hold delay on a new short path, the cell that hold repair uses
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - the group's own constants
+
+The gates are the x1 and x2 drives that the control logic uses, because a
+fix drives a few loads over some tens of micrometres and never a bus. No
+clock gate is in the mix. A new gated branch would join the tree unbalanced
+against the branches that the tree builder sized, while a spare flop with an
+``AO22x1`` feedback makes the same enable without touching the tree. One
+flop a group keeps the clock load down (see below). A fix that needs more
+takes flops from the neighbouring groups: a group's nearest neighbour stands
+5.1 um away at the median and 45 um at most.
+
+A group is 16 cells, 1.764 um\ :sup:`2`, laid out in three stacked rows 2.43
+um wide, so that it also fits the narrow strips beside the memories.
+
+Every input of a spare gate is tied to a tie cell of its own group, never to
+a rail. The inputs of ``NOR2x1`` and ``OAI21x1`` go to the tie-high cell and
+all other inputs to the tie-low cell, which leaves each gate's off stack with
+its transistors in series. The flop's ``D``, ``SI`` and ``SE`` are tied low.
+Every spare output is left open. The tie nets carry nothing but the group's
+own inputs, and the cells and tie nets are kept from sizing, buffering and
+removal.
+
+Each spare flop hangs on the core clock tree. Its clock pin joins the core
+clock before the tree is built, so that the tree builder puts it on its
+nearest leaf and balances it with the rest. A flop with its clock pin tied
+off was tried first and is an unclocked register, which the timing checks
+count as unconstrained. The clock costs power: in a trial on the placed
+layout the flop's own clock pin took 0.47 to 0.53 uW at TT, and its 0.48 fF
+of pin capacitance adds about 0.2 uW of switching on the leaf. The 124
+flops of the release add 124 sinks to about 15,500, less than 1% of the
+tree's load. The spare flops stay outside the scan chains, because a flop on
+a chain would drive the next flop's ``SI`` and no output of a spare may be
+loaded. The chain rule is unchanged. The spare cells are therefore
+untestable by scan, which costs nothing while they carry no function. A fix
+that uses a spare flop connects its ``SI``, ``SE`` and ``QN`` into a chain of
+1,019 flops, which keeps the chains within one flop of each other.
+
+Groups are placed by query on the placed design, after global placement and
+before timing repair. Every function register must have a group within
+32 um (Manhattan, centre to centre), and a register of the credit tracker,
+the window with the pick, the calendar or the register file within 20 um.
+The reach follows from what a late fix can spend in one 1 ns cycle. A fix
+puts one spare x1 gate into an existing path with a detour of two wires of
+the reach's length, one driven by the path's own x1 driver and one by the
+spare, each at about 6.5 ps/fF at SS into 0.173 fF/um of M2 and M3, with
+20 ps for the gate itself::
+
+    delay(d) = 20 ps + 2 x 1.12 ps/um x d + 2 x 0.0021 ps/um2 x d^2
+
+The fix must leave nine paths in ten positive after the 20 ps that sign-off
+keeps at r64. On release 1.3 the flow's timer read the tenth percentile of
+setup slack at SS in ``r64`` as 116 ps over all register inputs and 86.7 ps
+over the credit tracker's, the tightest control unit. That leaves 96 ps and
+67 ps for the fix, so d is 32.5 um and 20.5 um, taken as 32 and 20
+um. Groups are then added one at a time. Each goes to the centre of the
+uncovered registers around the register that misses its reach by most, on
+the nearest stretch of three rows that is clear of the keep-outs, the fixed
+cells and 1 um around every group before it. The flow covers each reach
+less 1 um, which later legalization may take. The keep-outs are:
+
+- each macro's halo, and 2 um more on its pin edge for the hold buffers of
+  the memory inputs,
+- the clock mux's fixed row and the clock pins, 10 um around them and 35 um
+  above, where the tree's root buffer and its first wires stand,
+- the channel between the pattern store's columns, which the 512-bit path
+  crosses.
+
+The spares stay locked in place, and the function's cells are legalized
+around them. Control registers that the placer put inside the 512-bit
+channel (220) or beside the clock mux (2) cannot have a group within 20 um,
+and fall back to the common reach. The release has 124 groups, of which the
+control area holds the denser part.
+
+The spares take 218.8 um\ :sup:`2`, 1.93% of the function's 11,319
+um\ :sup:`2`, and raise the placed utilization by less than half a point.
+Since no group stands within 2 um of a memory's pin edge, the routes into
+the register files keep their room.
+
+A metal-only fix reaches the spares on the signal layers alone. The cells,
+their places, the fill and decap cells, the taps, M1 with its pins and
+rails, V0 and everything below it stay as they are. Because the router
+reaches every pin by V1 from M2 and puts no wire on M1, the tie nets run on
+M2 and above, so cutting a spare input from its tie and wiring it to a
+signal changes only V1 and the layers above it. A fix may change wires on
+M2 to M7 and cuts V1 to V6. It must leave the power grid (the M1 and M2
+rails and the straps on M5 to M9) and the reserved M7 tracks as they are.
+
+
 Power grid
 ----------
 

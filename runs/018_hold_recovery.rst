@@ -49,9 +49,9 @@ with hold repair left out (``TXS_HOLD_REPAIR=0``, 4 threads).
      - 1,991 (1,649)
 
 The two repairs after the clock tree gave 3,791 of their 3,987 buffers to
-ends that already met the margin, 3,005 of them on scan hops, because
-laypnr's hold repair keeps slack in hand there unless it is told to pad only
-the ends that miss. ``make hold-buffers`` on the final layout counted 5,806
+ends that already met the margin, 3,005 of them on scan hops, because the
+hold repair keeps slack in hand there unless it is told to pad only the ends
+that miss. ``make hold-buffers`` on the final layout counted 5,806
 ``holdN`` buffers (scan shift 4,192, port 1,275, register to register
 1,155, memory inputs 140) in 77,856 cells.
 
@@ -115,8 +115,8 @@ Each fix follows from one of the measurements:
   east, and each stripe ordered from the latest leaf to the nearest leaf
   whose clock arrives no more than 3 ps later. The ports, the chain rule and
   the APB chain stay.
-- Every hold repair pads only the ends that miss its margin
-  (``-hold_missed_only``, ``tools/laypnr_hooks.tcl``).
+- Every hold repair pads only the ends that miss its margin. The layout
+  tool's hold repair hook in ``tools/`` sets this.
 - An endpoint whose setup slack would not survive the delay at its own pin
   gets the delay before the latest cell input of its hold path whose setup
   slack covers it (``hold_delay_at_branches`` in ``flow/settings.tcl``). At

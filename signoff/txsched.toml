@@ -9,18 +9,19 @@ synth = "build/synth/txsched.v"
 def = "$layout/txsched.def"
 gds = "$layout/txsched.gds"
 
-# Release 1.3 targets: the hold buffers recovered without losing setup
+# Release 1.4 targets: spare cells for metal-only fixes, with the hold
+# buffers and setup of release 1.3 kept
 [[goal]]
 figure = "placed_cells"
 max = 76000
 
 [[goal]]
 figure = "cell_area_um2"
-max = 11500
+max = 11700
 
 [[goal]]
 figure = "power_mw"
-max = 124.802
+max = 125.0
 
 [[goal]]
 figure = "setup_slack_r64_SS_ns"
