@@ -381,8 +381,8 @@ set group_index 0
 foreach place $spare_places {
   lassign $place group_x group_y orients
   set prefix [format "%s_%03d" $spare_prefix $group_index]
-  set low_net [odb::dbNet_create $block ${prefix}_tie_low]
-  set high_net [odb::dbNet_create $block ${prefix}_tie_high]
+  set low_net [odb::dbNet_create $block ${prefix}_low]
+  set high_net [odb::dbNet_create $block ${prefix}_high]
   set cell_index 0
   foreach entry $group_layout {
     lassign $entry master_name row_index offset
@@ -441,5 +441,5 @@ foreach inst [$block getInsts] {
   }
 }
 set_dont_touch [get_cells $spare_cells]
-set_dont_touch [get_nets ${spare_prefix}_*_tie_*]
+set_dont_touch [get_nets [list ${spare_prefix}_*_low ${spare_prefix}_*_high]]
 puts "Spares: [llength $spare_cells] gates and ties, [llength $spare_flops] flops, locked"
