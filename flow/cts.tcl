@@ -283,6 +283,7 @@ set ::clock_tree_built 1
 read_mode_constraints
 apply_timing_settings
 estimate_parasitics -placement
+reread_port_budgets
 report_scenes "After the tree"
 
 # Repair setup, then hold in every mode at both corners

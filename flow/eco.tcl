@@ -47,6 +47,7 @@ puts "Router markers after fill: [pnr_count_markers [file join $out_dir eco_chec
 extract_parasitics -ext_model_file $rules_file {*}$pnr_extract_options
 write_spef [file join $out_dir $design_top.spef]
 read_spef [file join $out_dir $design_top.spef]
+reread_port_budgets
 report_scenes "After the ECO"
 foreach scene $timing_scenes {
   report_checks -path_delay max -scene $scene -group_path_count 5 -sort_by_slack \

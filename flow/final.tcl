@@ -37,6 +37,7 @@ puts "Router markers: [pnr_count_markers [file join $out_dir final_drc.rpt]]"
 extract_parasitics -ext_model_file $rules_file {*}$pnr_extract_options
 write_spef $base.spef
 read_spef $base.spef
+reread_port_budgets
 
 # Report timing in every mode at both corners
 report_scenes "Final timing"

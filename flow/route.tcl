@@ -34,6 +34,7 @@ odb::dbBox_create $master [$tech findLayer M4] [expr {round(0.024 * $dbu)}] 0 \
 set_global_routing_layer_adjustment ${signal_layer_min}-${signal_layer_max} 0.25
 global_route -congestion_report_file [file join $out_dir congestion.rpt] -verbose
 estimate_parasitics -global_routing
+reread_port_budgets
 report_scenes "After global routing"
 
 # Repair timing on the global routes, then route the changes again

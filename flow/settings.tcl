@@ -115,28 +115,44 @@ proc read_corner_libraries {} {
 }
 
 # Modes, each timed at both corners, the flow's own mode first
-# Each mode's constraints are read while that mode is current, so that the
-# port budgets find the mean clock arrival of their own mode.
+# Sign-off times one corner at a time and counts the port budgets from the
+# register nearest that corner's mean clock arrival, so each corner of a mode
+# reads the mode's constraints as a mode of its own, named as its scene.
 set timing_modes {r64 r32 shift}
 
 proc read_mode_constraints {} {
   set flow_sdc [file normalize [env_required TXS_SDC]]
   set first [file rootname [file tail $flow_sdc]]
   set modes [concat [list $first] [lsearch -all -inline -not -exact $::timing_modes $first]]
-  foreach mode $modes {
-    set_mode $mode
-    dict for {corner process} $::timing_corners {
-      define_scene ${mode}_$corner -mode $mode -liberty [corner_liberty_files $process]
-    }
-    read_sdc [file join [file dirname $flow_sdc] $mode.sdc]
-  }
-  set_mode $first
   set ::timing_scenes {}
   foreach mode $modes {
-    foreach corner [dict keys $::timing_corners] {
-      lappend ::timing_scenes ${mode}_$corner
+    dict for {corner process} $::timing_corners {
+      set scene ${mode}_$corner
+      set_mode $scene
+      define_scene $scene -mode $scene -liberty [corner_liberty_files $process]
+      read_sdc [file join [file dirname $flow_sdc] $mode.sdc]
+      lappend ::timing_scenes $scene
     }
   }
+  set_mode [lindex $::timing_scenes 0]
+}
+
+# Count the port budgets again on the stage's wires
+# The constraints choose the register nearest the mean clock arrival as they
+# are read, before the stage has its parasitics, while sign-off chooses it on
+# extracted wires. On a trial layout of release 1.4 the flow's choice was
+# 16 ps later at FF, and it read the script-load port paths 17.7 ps better
+# than sign-off. Each scene's mode drops its port delays and reads its
+# constraints again.
+proc reread_port_budgets {} {
+  set sdc_dir [file dirname [file normalize [env_required TXS_SDC]]]
+  foreach scene $::timing_scenes {
+    set_mode $scene
+    unset_input_delay [all_inputs]
+    unset_output_delay [all_outputs]
+    read_sdc [file join $sdc_dir [regsub {_[^_]+$} $scene {}].sdc]
+  }
+  set_mode [lindex $::timing_scenes 0]
 }
 
 # Nets held constant in every mode
@@ -207,33 +223,37 @@ proc constant_tree {} {
   return [list $nets $insts]
 }
 
-# Lift the case analysis on the constant ports in every mode read, and put
-# it back from each mode's constraints
+# Lift the case analysis on the constant ports in every scene's mode, and
+# put it back from each mode's constraints
 proc lift_constant_cases {} {
-  set several [info exists ::timing_scenes]
-  foreach mode [read_modes] {
-    if {$several} {
-      set_mode $mode
-    }
+  if {![info exists ::timing_scenes]} {
+    unset_case_analysis [get_ports $::constant_ports]
+    return
+  }
+  foreach scene $::timing_scenes {
+    set_mode $scene
     unset_case_analysis [get_ports $::constant_ports]
   }
+  set_mode [lindex $::timing_scenes 0]
 }
 
 proc restore_constant_cases {} {
   set sdc_dir [file dirname [file normalize [env_required TXS_SDC]]]
-  set modes [read_modes]
-  set several [info exists ::timing_scenes]
-  foreach mode $modes {
-    if {$several} {
-      set_mode $mode
+  if {![info exists ::timing_scenes]} {
+    set mode [lindex [read_modes] 0]
+    foreach port $::constant_ports {
+      set_case_analysis [port_case_value [file join $sdc_dir $mode.sdc] $port] [get_ports $port]
     }
+    return
+  }
+  foreach scene $::timing_scenes {
+    set_mode $scene
+    set mode [regsub {_[^_]+$} $scene {}]
     foreach port $::constant_ports {
       set_case_analysis [port_case_value [file join $sdc_dir $mode.sdc] $port] [get_ports $port]
     }
   }
-  if {$several} {
-    set_mode [lindex $modes 0]
-  }
+  set_mode [lindex $::timing_scenes 0]
 }
 
 # Repair every net with the constant nets in view, then keep timing repair
@@ -457,6 +477,7 @@ proc read_extracted_parasitics {spef} {
   extract_parasitics -ext_model_file [file join $::platform_dir rcx_patterns.rules] {*}$::pnr_extract_options
   write_spef $spef
   read_spef $spef
+  reread_port_budgets
 }
 
 # Hold delay off setup-critical branches

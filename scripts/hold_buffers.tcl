@@ -25,9 +25,12 @@ puts "Counting the hold buffers of $db_file"
 # Hold repair names its buffers holdN, and the flow's own delay cells off
 # setup-critical branches are hold_branchN, but timing repair can size other
 # buffers down to HB delay cells and a holdN buffer up to a plain one, so
-# the name and the cell are each counted.
+# the name and the cell are each counted. Spare cells are no hold buffers.
 set buffers [dict create]
 foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_* [$inst getName]]} {
+    continue
+  }
   set named [regexp {^hold(_branch)?[0-9]+$} [$inst getName]]
   set delay_cell [string match HB* [[$inst getMaster] getName]]
   if {$named || $delay_cell} {
@@ -206,6 +209,7 @@ puts "Reading the constraints of every mode and $spef_file"
 set ::clock_tree_built 1
 read_mode_constraints
 read_spef $spef_file
+reread_port_budgets
 
 # Take each buffer's delay from its arc
 # The arc delays carry no derate. FF is the least of the scenes and SS the

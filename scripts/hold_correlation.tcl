@@ -66,6 +66,7 @@ set ::clock_tree_built 1
 read_mode_constraints
 apply_timing_settings
 read_spef $spef_file
+reread_port_budgets
 
 # Find a pin or a port by its exact name
 proc timing_object {number name} {
