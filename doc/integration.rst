@@ -75,10 +75,12 @@ or from the Pad layer above. The static IR drop of the block is computed with
 all its M9 pin shapes held at the supply, so the drop from your supply to those
 shapes counts against the part of the 3% limit that the top keeps.
 
-In run ``closure-5`` the block's own drop at the workload's power of
-124.75 mW (TT, 0.7 V) was 1.02% (7.2 mV) on VDD and 1.04% (7.3 mV) on VSS,
-which leaves the top 13.8 mV and 13.7 mV of the 21 mV limit. The worst cells are clock
-buffers at row ends beside the macros. If you feed the straps only at points,
+In run ``closure-6`` the block's own drop at the workload's power of
+124.95 mW (TT, 0.7 V) was 1.93% (13.5 mV) on VDD and 2.29% (16.0 mV) on VSS,
+which leaves the top 7.5 mV and 5.0 mV of the 21 mV limit. The worst cell is
+the clock leaf buffer ``clkbuf_leaf_1__016777_`` on the first sites of a row
+beside the calendar's halo (release 1.3: 1.02% and 1.04%, at clock buffers at
+row ends beside the macros). If you feed the straps only at points,
 add the drop along M9 to your share: with a point every 40 um on each strap
 the block read 1.58% and 1.86% on the layout of run ``grid-3``, by OpenROAD's
 solver alone and not by the sign-off check. The power grid is derived in
@@ -119,7 +121,7 @@ port buffer (``BUFx6f_ASAP7_75t_SL``). The core tree starts at the mux output,
 so one tree serves both PLL ports, and its latency counts from whichever of
 them runs.
 
-.. list-table:: Core tree at the register clock pins (run ``closure-5``)
+.. list-table:: Core tree at the register clock pins (run ``closure-6``)
    :header-rows: 1
    :widths: 28 18 18 18 18
 
@@ -129,29 +131,29 @@ them runs.
      - Latest (insertion)
      - Skew
    * - ``r64`` at SS
-     - 291.3 ps
-     - 305.4 ps
-     - 326.4 ps
-     - 35.1 ps
+     - 289.3 ps
+     - 315.7 ps
+     - 333.7 ps
+     - 44.4 ps
    * - ``r64`` at FF
-     - 191.2 ps
-     - 206.3 ps
-     - 227.0 ps
-     - 35.8 ps
+     - 194.3 ps
+     - 218.6 ps
+     - 235.2 ps
+     - 40.9 ps
    * - ``r32`` at SS
-     - 291.9 ps
-     - 305.9 ps
-     - 326.9 ps
-     - 35.0 ps
+     - 289.9 ps
+     - 316.4 ps
+     - 334.4 ps
+     - 44.5 ps
    * - ``r32`` at FF
-     - 190.7 ps
-     - 205.8 ps
-     - 226.5 ps
-     - 35.8 ps
+     - 194.1 ps
+     - 218.4 ps
+     - 235.0 ps
+     - 40.9 ps
 
-Release 1.3 builds the tree again with the settings of release 1.2. Its
-arrivals lie 1 to 12 ps later than release 1.2's and its skew is 6 to 9 ps
-smaller.
+Release 1.4 builds the tree with the settings of release 1.3, and the tree
+also clocks the 124 spare flops. Its latest arrivals lie 7 to 8 ps later
+than release 1.3's and its skew is 5 to 9 ps larger.
 
 The figures count registers alone. The clock pins of the memories are tapped
 earlier for hold and are not part of them. The branch gates and the combining

@@ -46,3 +46,7 @@ closure-4,2026-12-23,7621cd3 (clean clone),make signoff,37.8,0,14.0,5,0,11371,sa
 recover-4,2026-12-23,6eb95bb,final,16.5,0,14.1,,0,,1099 holdN (109 scan); 72492 cells in the flow; sign-off setup +28.0 hold +7.2 power 124.75 mW
 closure-5,2026-12-23,6eb95bb (clean clone),make signoff,16.5,0,14.1,,0,11316,same DEF as recover-4; SIGNOFF PASS txsched with 28 checks; goals 7 of 7; 73008 cells; 1099 holdN; rate-switch phases open; LEF equal to 1.2's
 release-4,2026-12-23,6eb95bb (build of closure-5),sign-off --release,28.0,0,7.2,,0,11316,SIGNOFF PASS txsched with 29 checks; record 18 of 18
+spares-1,2026-12-23,563f507,final and sign-off --only,16.4,0,14.1,,0,11538,124 spare groups; sign-off setup +19.9 hold -3.5 at FF (35 sl_data port ends) power 124.95 mW
+spares-2,2026-12-23,563f507 with each corner a mode (trial),final and sign-off --only,16.2,0,14.1,,0,,sign-off setup +25.0 hold -3.4 at FF (26 ends) power 124.97 mW; port budgets chosen before parasitics
+closure-6,2026-12-23,22de22f (clean clone),make signoff,18.4,0,14.1,,0,11538,SIGNOFF PASS txsched with 28 checks; goals 7 of 7; 75180 cells; 124 spare groups; 1304 holdN (target 1300 missed by 4); rate-switch phases open; LEF equal to 1.3's
+release-5,2026-12-23,22de22f (build of closure-6),sign-off --release,28.1,0,7.1,,0,11538,SIGNOFF PASS txsched with 29 checks; record 18 of 18
