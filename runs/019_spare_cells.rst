@@ -259,6 +259,11 @@ SS and FF, and ``make hold-buffers`` failed on 1,304 hold buffers. Run
 ``release-5`` was ``signoff run --release`` on the same build; it ended
 ``SIGNOFF PASS txsched: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with the record check passing 18 of 18.
 
+CI (``.ci/run`` on a clean clone with an empty HOME, 4 threads) passed on
+22de22f in 16 minutes, with the spare check on the placed design passing 9
+of 9 items. The later commits change only documents, run records and
+``tb/pending``, and ``signoff lock`` passes on them.
+
 Not done
 --------
 
