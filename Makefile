@@ -131,15 +131,18 @@ check-spares-routed: $(BUILD)/final/$(TOP).def
 include scripts/rate_switch.mk
 
 # The release from a clean checkout: the flow to GDS, the sign-off command
-# and the project's own checks on the final layout. SIGNOFF_ARGS passes
-# options such as --record to the command. Both parts run, and the target
-# fails at the end if either failed.
+# and the project's own checks on the final layout, then the same for the
+# ECO on that layout. SIGNOFF_ARGS passes options such as --record to the
+# command. Every part runs, and the target fails at the end if any failed.
 signoff: final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k check-clock-tree check-slvt check-routed check-spares-routed scan-flush reset-x rate-switch apb-handshake hold-buffers handoff \
 		CHECK_NETLIST=$(BUILD)/final/$(TOP).v; echo $$? > $(BUILD)/checks.status
+	$(MAKE) eco-layout eco-synth; echo $$? > $(BUILD)/eco.status
+	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/eco_signoff.status
+	$(MAKE) -k eco-checks eco-handoff; echo $$? > $(BUILD)/eco_checks.status
 	@failed=0; \
-	for part in signoff checks; do \
+	for part in signoff checks eco eco_signoff eco_checks; do \
 		status=$$(cat $(BUILD)/$$part.status 2>/dev/null || echo missing); \
 		echo "signoff: $$part exit $$status"; \
 		test "$$status" = 0 || failed=1; \

@@ -729,7 +729,7 @@ Writes to read-only registers are ignored without error.
      - RO
      -
      - [0] resync active, [1] completer empty, [2] calendar empty,
-       [3] ``ll_rate_ack``, [7:4] engines running
+       [3] ``ll_rate_ack``, [7:4] engines running, [8] ``late_seen``
    * - 0x078
      - ``STAT_CLEAR``
      - W1
@@ -753,6 +753,16 @@ place, so the transfers counted after a clear are exactly those from one cycle
 before that edge on, and the script-load errors counted after it are those
 of the beats taken from the second edge before it on. A clear written while the core is in reset completes with
 ``apb_pslverr`` = 1 and has no effect, as every access does.
+
+``STATUS[8]`` (``late_seen``) tells software that a completion went out
+late without reading and clearing ``STAT_LATE_CPL``. It is set at the core
+clock edge at which ``STAT_LATE_CPL`` counts a late completion, and it stays
+1 until a write to ``STAT_CLEAR`` with bit 2 set clears it, at the same edge
+at which that write clears ``STAT_LATE_CPL``. A late completion counted at
+that clearing edge leaves it set. Writes of the other ``STAT_CLEAR`` bits,
+writes to ``STATUS`` and reads leave it alone. A core reset clears it and an
+APB reset leaves it, as for every register. The bit reads as specified from
+release 1.5 on, and release 1.4 reads 0.
 
 
 Rates
