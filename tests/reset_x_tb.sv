@@ -8,6 +8,8 @@ module reset_x_tb;
   localparam real RESET_NS = 100.0;
   localparam real SETTLE_NS = 50.0;
   localparam int IDLE_CYCLES = 500;
+  localparam logic [11:0] STATUS_ADDR = 12'h074;
+  localparam int APB_TIMEOUT = 100;
 
   localparam string NAMES [OUTPUTS] = '{
     "ll_tx_valid", "ll_tx_hdr_valid", "ll_tx_data_valid", "ll_tx_data_last", "ll_cr_resync",
@@ -23,6 +25,8 @@ module reset_x_tb;
   logic apb_clk = 1'b0;
   logic core_rst_n = 1'b0;
   logic apb_rst_n = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
 
   wire         ll_tx_valid;
   wire [1:0]   ll_tx_hdr_valid;
@@ -34,6 +38,7 @@ module reset_x_tb;
   wire         sl_ready;
   wire         apb_pready;
   wire         apb_pslverr;
+  wire [31:0]  apb_prdata;
   wire [15:0]  scan_out;
 
   txsched dut (
@@ -69,12 +74,12 @@ module reset_x_tb;
     .sl_ready           (sl_ready),
     .sl_addr            (11'h000),
     .sl_data            (256'h0),
-    .apb_psel           (1'b0),
-    .apb_penable        (1'b0),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
     .apb_pwrite         (1'b0),
-    .apb_paddr          (12'h000),
+    .apb_paddr          (STATUS_ADDR),
     .apb_pwdata         (32'h0),
-    .apb_prdata         (),
+    .apb_prdata         (apb_prdata),
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
     .scan_en            (1'b0),
@@ -175,6 +180,34 @@ module reset_x_tb;
       if (cycle % 100 == 0) $display("idle cycle %0d of %0d", cycle, IDLE_CYCLES);
     end
     report("idle", '1);
+
+    // read STATUS: every bit known
+    @(negedge apb_clk);
+    apb_psel = 1'b1;
+    @(negedge apb_clk);
+    apb_penable = 1'b1;
+    begin
+      int waited;
+      waited = 0;
+      @(posedge apb_clk);
+      while (apb_pready !== 1'b1 && waited < APB_TIMEOUT) begin
+        @(posedge apb_clk);
+        waited++;
+      end
+      if (apb_pready !== 1'b1) begin
+        $display("STATUS read: apb_prdata FAIL, no apb_pready in %0d cycles", APB_TIMEOUT);
+        failed++;
+      end else if ($isunknown(apb_prdata) || apb_pslverr !== 1'b0) begin
+        $display("STATUS read: apb_prdata FAIL, %h with apb_pslverr %b", apb_prdata, apb_pslverr);
+        failed++;
+      end else begin
+        $display("STATUS read: apb_prdata pass, %h", apb_prdata);
+        passed++;
+      end
+    end
+    @(negedge apb_clk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
 
     if (failed != 0) $error("reset X test failed on %0d items", failed);
     $display("%0d passed, %0d failed", passed, failed);
