@@ -662,8 +662,10 @@ if {$stage in {placed routed}} {
 
   result scan_ports [expr {[llength $chain_faults] == 0 && $scan_chain_count == $scan_port_count}] \
     "[dict size $lengths] chains traced from scan_in to scan_out, $scan_chain_count in the flow settings [lrange $chain_faults 0 3]"
-  result scan_coverage [expr {[dict size $chained] == $scan_flops}] \
-    "[dict size $chained] of $scan_flops scan flops in a chain, $spare_flops spare flops on none"
+  # A spare flop that an ECO put to use joins a chain, and the rest stay off
+  set chained_spares [llength [lsearch -all -glob [dict keys $chained] ${spare_prefix}_*]]
+  result scan_coverage [expr {[dict size $chained] - $chained_spares == $scan_flops}] \
+    "[expr {[dict size $chained] - $chained_spares}] of $scan_flops scan flops in a chain, $chained_spares spare flops in use on one, [expr {$spare_flops - $chained_spares}] free on none"
 
   # APB domain alone on the last port
   set apb_port [expr {$scan_port_count - 1}]

@@ -68,6 +68,16 @@ proc driver_of {net} {
   return ""
 }
 
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Sort the cells into groups, spares and function
 set groups [dict create]
 set spare_area 0.0
@@ -133,7 +143,34 @@ dict for {master_name count} $expected {
 result mix [expr {[llength $mix_faults] == 0}] \
   "every group holds [join $mix_text {, }] and one tie-low and one tie-high cell [lrange $mix_faults 0 3]"
 
-# Every input on a tie cell of its own group, or the clock on a leaf
+# Cells that an ECO put to use
+# A spare is in use once one of its outputs drives a net. It then keeps its
+# master and place, and the checks of ties and open outputs cover the rest.
+set used [dict create]
+dict for {group members} $groups {
+  foreach member $members {
+    lassign $member inst role
+    if {$role in {tie_low tie_high}} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+        dict lappend used $group [$inst getName]
+        break
+      }
+    }
+  }
+}
+set used_count 0
+dict for {group names} $used {
+  incr used_count [llength $names]
+  set types [lmap name $names {regsub {_ASAP7_75t_.*} [[[$block findInst $name] getMaster] getName] {}}]
+  puts "INFO group $group: in use [join [lmap name $names type $types {expr {"$name ($type)"}}] {, }]"
+}
+puts "INFO $used_count spare cells in use in [dict size $used] groups"
+
+# Every free input on a tie cell of its own group, or the clock on a leaf
 set input_faults {}
 set output_faults {}
 set tie_faults {}
@@ -143,9 +180,16 @@ dict for {group members} $groups {
   foreach member $members {
     lassign $member inst role
     set master [$inst getMaster]
+    set in_use [expr {[dict exists $used $group] && [$inst getName] in [dict get $used $group]}]
     foreach iterm [$inst getITerms] {
       set pin "[$inst getName]/[[$iterm getMTerm] getName]"
       set net [$iterm getNet]
+      if {$in_use && !([$master isSequential] && [[$iterm getMTerm] getName] eq "CLK")} {
+        if {[$iterm isInputSignal] && $net eq "NULL"} {
+          lappend input_faults "$pin floats"
+        }
+        continue
+      }
       if {[$iterm isInputSignal]} {
         incr input_count
         if {$net eq "NULL"} {
@@ -179,9 +223,12 @@ dict for {group members} $groups {
           if {$net eq "NULL"} {
             continue
           }
+          # A cell that an ECO left out of use drives nothing and may have
+          # its inputs on a group's tie net.
           foreach other [$net getITerms] {
-            if {$other ne $iterm && ![string match ${spare_prefix}_${group}_* [[$other getInst] getName]]} {
-              lappend tie_faults "[$net getName] reaches [[$other getInst] getName]"
+            set load [$other getInst]
+            if {$other ne $iterm && ![string match ${spare_prefix}_${group}_* [$load getName]] && ![drives_nothing $load]} {
+              lappend tie_faults "[$net getName] reaches [$load getName]"
             }
           }
           if {[llength [$net getBTerms]] > 0} {
@@ -195,8 +242,8 @@ dict for {group members} $groups {
   }
 }
 result inputs [expr {[llength $input_faults] == 0}] \
-  "$input_count spare inputs, each on its group's tie cell or, for $clock_count flop clocks, on a clock net shared with function registers [lrange $input_faults 0 3]"
-result outputs [expr {[llength $output_faults] == 0}] "every spare output open [lrange $output_faults 0 3]"
+  "$input_count free spare inputs, each on its group's tie cell or, for $clock_count flop clocks, on a clock net shared with function registers [lrange $input_faults 0 3]"
+result outputs [expr {[llength $output_faults] == 0}] "every free spare output open, $used_count spares in use [lrange $output_faults 0 3]"
 result ties [expr {[llength $tie_faults] == 0}] "every tie net stays within its group [lrange $tie_faults 0 3]"
 
 # Fixed places, clear of the keep-outs
@@ -326,6 +373,38 @@ puts [format "INFO control registers: farthest %.2f um from a group, %d beyond %
 result reach [expr {[llength $registers] > 0 && [llength $beyond] == 0}] \
   [format "farthest register %.2f um from its nearest group (%s), at most %.1f um, %d beyond [lrange $beyond 0 3]" \
     $farthest $farthest_name $spare_reach [llength $beyond]]
+
+# Reach of the free spares of each type that some group has used up
+set free_types [dict create]
+dict for {group members} $groups {
+  foreach member $members {
+    lassign $member inst role
+    if {$role ni {tie_low tie_high} && !([dict exists $used $group] && [$inst getName] in [dict get $used $group])} {
+      dict set free_types [regsub {_ASAP7_75t_.*} [[$inst getMaster] getName] {}] $group 1
+    }
+  }
+}
+dict for {type free_groups} $free_types {
+  if {[dict size $free_groups] == $group_count} {
+    continue
+  }
+  set type_farthest 0.0
+  set type_control 0.0
+  foreach register $registers {
+    lassign $register name x y reach
+    set nearest 1e9
+    foreach group [dict keys $free_groups] {
+      lassign [dict get $centres $group] gx gy
+      set nearest [expr {min($nearest, abs($x - $gx) + abs($y - $gy))}]
+    }
+    set type_farthest [expr {max($type_farthest, $nearest)}]
+    if {$reach < $spare_reach} {
+      set type_control [expr {max($type_control, $nearest)}]
+    }
+  }
+  puts [format "INFO free %s in %d groups: farthest register %.2f um, farthest control register %.2f um" \
+    $type [dict size $free_groups] $type_farthest $type_control]
+}
 
 # Spare area apart from the function's
 set share [expr {$function_area > 0 ? 100.0 * $spare_area / $function_area : 0}]

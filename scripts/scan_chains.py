@@ -84,7 +84,7 @@ def from_port(net, port, cells, drivers, aliases):
     return False
 
 
-def trace(index, cells, drivers, aliases):
+def trace(index, cells, drivers, aliases, in_use):
     """Walk from scan_out back to scan_in, giving (flops, inversions, error)."""
     net = f"scan_out[{index}]"
     flops = 0
@@ -107,6 +107,8 @@ def trace(index, cells, drivers, aliases):
         if SCAN_FLOP.match(cell) and pin == "QN":
             flops += 1
             inversions += 1
+            if SPARE.match(name):
+                in_use.add(name)
             net = connections.get("SI", "")
         elif INVERTER.match(cell):
             inversions += 1
@@ -132,7 +134,8 @@ def main():
     print(f"scan_chains: reading {args.netlist}")
     pins = output_pins(args.models)
     cells, drivers, aliases, unknown = read_netlist(args.netlist, pins)
-    # Spare flops stay off the chains until an ECO uses them.
+    # Spare flops stay off the chains until an ECO uses them, and then count
+    # as scan flops.
     spares = sum(1 for name, (cell, _) in cells.items() if SCAN_FLOP.match(cell) and SPARE.match(name))
     scan_flops = sum(1 for cell, _ in cells.values() if SCAN_FLOP.match(cell)) - spares
     print(f"scan_chains: {len(cells)} instances, {scan_flops} scan flops and {spares} spare flops")
@@ -144,8 +147,9 @@ def main():
     lengths = []
     chained = 0
     failed = 0
+    in_use = set()
     for index in range(CHAINS):
-        flops, inversions, error = trace(index, cells, drivers, aliases)
+        flops, inversions, error = trace(index, cells, drivers, aliases, in_use)
         if error or flops == 0:
             failed += 1
             print(f"scan_chains: chain {index:2d} FAILED, {error or 'no flops'}")
@@ -158,6 +162,9 @@ def main():
               f"{'inverting' if polarity else 'non-inverting'}")
         lines.append(f"chain {index} {flops} {polarity}")
 
+    if in_use:
+        print(f"scan_chains: {len(in_use)} spare flops in use on the chains")
+    scan_flops += len(in_use)
     lines.append(f"unchained {scan_flops - chained}")
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(lines) + "\n")
