@@ -80,6 +80,7 @@ def main():
     parser.add_argument("--signals", required=True, help="file of name, cone roots and function")
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--vectors", type=int, default=4096)
+    parser.add_argument("--repeats", type=int, default=64, help="random values of the other leaves for each combination")
     args = parser.parse_args()
 
     functions = read_liberty(args.liberty)
@@ -152,18 +153,29 @@ def main():
             failed = True
             continue
 
-        # Enumerate the function's leaf terms, random values for other leaves
+        # Enumerate the function's leaf terms, each combination with many
+        # random values of the other leaves
+        # A decode is 1 in one combination of its terms alone. A net that also
+        # needs another leaf, such as the clear of another write data bit,
+        # then differs from it only there, so every combination is repeated
+        # with fresh random values of the other leaves.
         leaves = [net for net, source in cone.items() if source is None]
         exhaustive = sorted({net for net in terms.values() if cone[net] is None})
-        width = max(args.vectors, 1 << len(exhaustive))
+        combinations = 1 << len(exhaustive)
+        repeats = max(args.repeats, -(-args.vectors // combinations))
+        width = combinations * repeats
         mask = (1 << width) - 1
         values = {}
         for index, net in enumerate(exhaustive):
             pattern = 0
-            for bit in range(width):
+            for bit in range(combinations):
                 if (bit >> index) & 1:
                     pattern |= 1 << bit
-            values[net] = pattern
+            span = combinations
+            while span < width:
+                pattern |= pattern << span
+                span *= 2
+            values[net] = pattern & mask
         for net in leaves:
             if net not in values:
                 values[net] = random.getrandbits(width)
@@ -208,7 +220,7 @@ def main():
                 found.append((net, "+"))
             elif value == target ^ mask:
                 found.append((net, "-"))
-        print(f"find_nets: {name}: {len(cone)} nets in the cone, {len(exhaustive)} terms enumerated, "
+        print(f"find_nets: {name}: {len(cone)} nets in the cone, {len(exhaustive)} terms enumerated {repeats} times, "
               f"{len(found)} nets match ({sum(1 for _, sign in found if sign == '+')} true, "
               f"{sum(1 for _, sign in found if sign == '-')} inverted)")
         if not found:

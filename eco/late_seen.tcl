@@ -62,8 +62,9 @@ connect $flop QN $state_low
 # rdata_q[8] is fed through a chain of hold delay cells. The OR goes ahead
 # of the chain, so that the new term gets its hold delay too, and the chain
 # ends after its first cell: the OR's own delay stands in for the rest at FF,
-# and the read path keeps its setup slack. The cells left out have their
-# input tied low.
+# and the read path keeps its setup slack. The cells left out drive nothing
+# and have their input tied low by the read path's group, since left on the
+# chain they load the first cell and cost the read path 12 ps.
 set hold_chain {}
 set net [[$rdata_flop findITerm D] getNet]
 while {[set driver [net_driver $net]] ne "" && [string match HB* [[$driver getMaster] getName]]} {
@@ -101,9 +102,11 @@ if {[llength $hold_chain] == 0} {
   connect $rdata_flop D [[$first findITerm Y] getNet]
 }
 
-# Scan: join a core chain of the shortest length at the hop nearest the flop
+# Scan: join a core chain of the shortest length at a hop near the flop
 # Each core chain holds 1,019 or 1,020 flops, so the new flop joins a chain
-# of 1,019. The last port's chain holds the APB domain.
+# of 1,019. The last port's chain holds the APB domain. Of the hops that
+# lengthen the chain by less than 10 um, the one with the lowest wires is
+# taken, since its net is routed again.
 set chains [trace_chains]
 set core_count [expr {[dict size $chains] - 1}]
 set shortest 1000000
@@ -111,7 +114,7 @@ for {set index 0} {$index < $core_count} {incr index} {
   set shortest [expr {min($shortest, [llength [dict get $chains $index]])}]
 }
 set best ""
-set best_cost 1e9
+set best_key {}
 for {set index 0} {$index < $core_count} {incr index} {
   set flops [dict get $chains $index]
   if {[llength $flops] != $shortest} {
@@ -126,18 +129,43 @@ for {set index 0} {$index < $core_count} {incr index} {
     }
     set cost [expr {[distance [inst_center $previous] $state_point] + [distance $state_point [inst_center $next]]
       - [distance [inst_center $previous] [inst_center $next]]}]
-    if {$cost < $best_cost} {
+    if {$cost >= 10.0} {
+      continue
+    }
+    set key [list [net_top_level $hop] $cost]
+    if {$best eq "" || [key_less $key $best_key]} {
       set best [list $index $position $previous $next $hop]
-      set best_cost $cost
+      set best_key $key
     }
   }
 }
 if {$best eq ""} {
-  error "no direct scan hop on a chain of $shortest flops"
+  error "no direct scan hop on a chain of $shortest flops within 10 um"
 }
 lassign $best chain position previous next hop
-puts [format "Rewire: scan chain %d of %d flops, between %s and %s, %.1f um longer" \
-  $chain $shortest [$previous getName] [$next getName] $best_cost]
+lassign $best_key hop_level hop_cost
+puts [format "Rewire: scan chain %d of %d flops, between %s and %s, %.1f um longer, hop wires up to level %d" \
+  $chain $shortest [$previous getName] [$next getName] $hop_cost $hop_level]
+
+# Scan enable from the leaf net near the flop with the lowest wires
+set enable ""
+set enable_key {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match ${spare_prefix}_* [$inst getName]]} {
+    continue
+  }
+  set gap [distance [inst_center $inst] $state_point]
+  if {$gap > 15.0} {
+    continue
+  }
+  set net [[$inst findITerm SE] getNet]
+  set key [list [net_top_level $net] $gap]
+  if {$enable eq "" || [key_less $key $enable_key]} {
+    set enable $net
+    set enable_key $key
+  }
+}
+puts [format "Rewire: scan enable from net %s, wires up to level %d, %.1f um away" [$enable getName] {*}$enable_key]
 connect $flop SI $hop
 connect $next SI $state_low
-connect $flop SE [[$next findITerm SE] getNet]
+connect $flop SE $enable

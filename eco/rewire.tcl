@@ -141,18 +141,61 @@ proc net_driver {net} {
   return ""
 }
 
+# Highest routing level of a net's wire, 0 without one
+proc net_top_level {net} {
+  set top 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [$via getTopLayer]
+      } else {
+        set layer [$shape getTechLayer]
+      }
+      set top [expr {max($top, [$layer getRoutingLevel])}]
+    }
+  }
+  return $top
+}
+
 # Pick the candidate net of a signal and polarity for a tap at a point
 # A new load slows every path through the net, and the router routes the
 # whole net again, so the tap takes the net with the most setup slack within
 # reach, and the nearest of equals. A net's distance counts from the box of
-# its pins.
+# its pins. In a trial that took the net with the lowest wires among those
+# with 40 ps of slack, setup fell by 7 ps, a tap met hold by -1.7 ps and the
+# router left markers on a net of 17 pins.
+proc key_less {a b} {
+  foreach x $a y $b {
+    if {$x < $y} {
+      return 1
+    }
+    if {$x > $y} {
+      return 0
+    }
+  }
+  return 0
+}
+
 proc signal_choice {signal sign point {verbose 0}} {
   if {![info exists ::eco_candidates($signal)]} {
     error "no candidates for $signal"
   }
   set best ""
   set best_distance 1e9
-  set best_slack -1e9
+  set best_key {}
   foreach entry $::eco_candidates($signal) {
     lassign $entry name polarity
     if {$polarity ne $sign} {
@@ -177,17 +220,19 @@ proc signal_choice {signal sign point {verbose 0}} {
     set master [[$driver getMaster] getName]
     set output [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getMTerm] : [continue]}}] 0]
     set slack [get_property [get_pins [$driver getName]/[$output getName]] slack_max]
+    set level [net_top_level $net]
     if {$verbose} {
-      puts [format "Rewire: %s %s candidate %s, driver %s, %d pins, %.1f um, setup slack %.1f ps" $signal $sign $name $master \
-        [llength [$net getITerms]] $distance $slack]
+      puts [format "Rewire: %s %s candidate %s, driver %s, %d pins, %.1f um, wires up to level %d, setup slack %.1f ps" \
+        $signal $sign $name $master [llength [$net getITerms]] $distance $level $slack]
     }
     if {$distance > $::tap_reach} {
       continue
     }
-    if {$slack > $best_slack + 0.5 || (abs($slack - $best_slack) <= 0.5 && $distance < $best_distance)} {
+    set key [list [expr {-round($slack)}] $distance]
+    if {$best_key eq "" || [key_less $key $best_key]} {
       set best $net
       set best_distance $distance
-      set best_slack $slack
+      set best_key $key
     }
   }
   return [list $best $best_distance]
