@@ -109,7 +109,7 @@ model:
 	FORMAL_BUILD=$(BUILD)/formal formal/run_models.sh
 
 # what CI runs on every landing
-ci: bench place equiv early check-floorplan check-spares scan-flush reset-x apb-handshake
+ci: bench eco-bench place equiv early check-floorplan check-spares scan-flush reset-x apb-handshake
 
 # the whole flow to GDS, then sign-off
 # checks on the final layout
