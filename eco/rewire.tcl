@@ -171,12 +171,12 @@ proc net_top_level {net} {
 }
 
 # Pick the candidate net of a signal and polarity for a tap at a point
-# A new load slows every path through the net, and the router routes the
-# whole net again, so the tap takes the net with the most setup slack within
-# reach, and the nearest of equals. A net's distance counts from the box of
-# its pins. In a trial that took the net with the lowest wires among those
-# with 40 ps of slack, setup fell by 7 ps, a tap met hold by -1.7 ps and the
-# router left markers on a net of 17 pins.
+# A new load slows every path through the net, so the tap takes the net with
+# the most setup slack within reach. The router routes the whole net again
+# and its old wires go, so of equals the tap takes the net with the lowest
+# wires, then the nearest. A net's distance counts from the box of its pins.
+# In a trial that put the lowest wires first among nets with 40 ps of slack,
+# a tap met hold by -1.7 ps and the router left markers on a net of 17 pins.
 proc key_less {a b} {
   foreach x $a y $b {
     if {$x < $y} {
@@ -228,7 +228,7 @@ proc signal_choice {signal sign point {verbose 0}} {
     if {$distance > $::tap_reach} {
       continue
     }
-    set key [list [expr {-round($slack)}] $distance]
+    set key [list [expr {-round($slack)}] $level $distance]
     if {$best_key eq "" || [key_less $key $best_key]} {
       set best $net
       set best_distance $distance

@@ -13,14 +13,14 @@ gds = "$layout/txsched.gds"
 # on metal alone. The cells, their places, the fill, the taps and the clock
 # tree stay as they are. The new routes run on M2 and M3, but every net
 # whose pins change is routed again whole, so the old wires of the tapped
-# nets go from the layers that they used, up to M7 for the read access
-# decode, and each new pin connection lands a V1 via pad on the M1 pin.
-# V7 and up stay as they are.
+# nets go from the layers that they used, up to M5 for the two read decodes,
+# and each new pin connection lands a V1 via pad on the M1 pin. V5 and up
+# stay as they are.
 [frozen]
 start = "build/final/txsched.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "a metal-only ECO: spare cells placed in release 1.4 take the new state bit and its logic, so no cell is added, removed, resized or moved, and only the 21 nets whose pins change are routed again; their new routes use M2 and M3, their old wires left V1 to M7; no supply shape changes, and nothing changes from V7 up"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a metal-only ECO: spare cells placed in release 1.4 take the new state bit and its logic, so no cell is added, removed, resized or moved, and only the 21 nets whose pins change are routed again; their new routes use M2 and M3, their old wires left V1 to M5; no supply shape changes, and nothing changes from V5 up"
 
 # The ECO's own targets. nets_rerouted is the count of nets whose pins
 # change, derived in the run record from the mapping.
