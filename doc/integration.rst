@@ -2,9 +2,12 @@ Integration notes
 =================
 
 ``txsched`` is one flat hard block of about 65,000 cells and 14 memory
-macros. Release 1.3 (run ``closure-5``) has the die of releases 1.1 and
-1.2, 172.854 x 274.050 um, with the long edges east and west, and its LEF
-abstract is byte for byte release 1.2's. It abuts the link layer on its east edge, takes script
+macros. Release 1.5 (run ``closure-7``) has the die of releases 1.1 to 1.4,
+172.854 x 274.050 um, with the long edges east and west. Its LEF abstract
+holds the lines of release 1.4's, which is byte for byte release 1.2's, with
+the supply pins listed first. Its clock tree, cells and supply are those of
+release 1.4, and the figures below from run ``closure-6`` hold for it
+(``closure-7`` measured the same clock tree, drop and power). It abuts the link layer on its east edge, takes script
 loads from host DMA on its west edge, and has its clocks, resets, APB and scan
 ports on its south edge. What you see at the ports is specified in
 :doc:`interface`, and the floorplan and clocking in :doc:`plan`.
@@ -312,26 +315,87 @@ scan chain. ``make check-spares`` (placed design) and ``make
 check-spares-routed`` (final layout) list the groups and hold them to the
 plan.
 
-A fix uses a spare as follows:
+A fix uses a spare as follows. ``make eco-layout`` runs these steps for the
+ECO named by ``ECO_NAME``, from the release's final DEF:
 
-1. Pick the groups nearest the logic to change, by the spares' places in the
-   DEF.
-2. Disconnect the spare inputs that the fix needs from their tie net and
-   connect them to the signals. Connect the spare outputs to the loads,
-   which are disconnected from their old drivers.
-3. For a new state bit, keep the flop's clock as it is, and either leave it
-   off the chains or connect ``SI``, ``SE`` and ``QN`` into a chain of 1,019
-   flops.
-4. Route the changed nets again on M2 to M7 and leave everything else in
-   place.
+1. Find the existing nets that carry the signals the fix needs.
+   ``eco/find_nets.py`` simulates the cones of the release netlist against
+   each signal's function, given in ``eco/NAME.nets``, and lists every net
+   that carries it or its inverse.
+2. Pick the groups nearest the logic to change, and rewire the spares by
+   hand in ``eco/NAME.tcl``: disconnect the inputs that the fix needs from
+   their tie net and connect them to the signals, and connect the outputs to
+   the loads. Tap each signal on the net with the most setup slack within
+   30 um, because the new load slows every path through it.
+3. For a new state bit, keep the flop's clock as it is, and connect ``SI``,
+   ``SE`` and ``QN`` into a chain of 1,019 flops.
+4. Route the nets whose pins changed, and no other. ``eco/route_held.tcl``
+   holds every other net as fixed shapes and routes the changed nets on M2
+   and M3, and ``eco/splice_def.py`` puts their routes back into the DEF, so
+   every other wire stays exactly as it was.
 
-The change stays on the signal layers. The cells, their places, fill, decaps
-and taps, M1 with the cell pins and rails, V0 and what lies below it do not
-change, nor do the power grid and the reserved M7 tracks. Because the router
-reaches every pin by V1 from M2, every tie net and every rewired net runs
-on V1 and above.
+The cells, their places, fill, decaps and taps, V0 and what lies below it
+do not change, nor do the power grid and the reserved M7 tracks. M1 gains
+the landing pads of the new V1 vias on the pins. A net that is routed again
+loses its old wires, so the layers that those used change too.
 
+Release 1.5
+~~~~~~~~~~~
 
+Release 1.5 adds ``STATUS[8]`` (``late_seen``, see :doc:`interface`) to the
+layout of release 1.4 on metal alone. It uses seven spares of two groups:
+
+.. list-table:: Spares in use in release 1.5
+   :header-rows: 1
+   :widths: 10 18 14 58
+
+   * - Group
+     - Cell
+     - Type
+     - Function
+   * - 000
+     - ``spare_000_00``
+     - ``SDFHx1``
+     - ``late_seen_q``, on scan chain 4 (now 1,020 flops)
+   * - 000
+     - ``spare_000_09``
+     - ``AOI21x1``
+     - ``late_seen_q`` and not the clear (``STAT_CLEAR`` write with bit 2)
+   * - 000
+     - ``spare_000_08``
+     - ``AO22x1``
+     - next state: out of reset, and a late completion or the term above
+   * - 094
+     - ``spare_094_05``
+     - ``NOR2x1``
+     - the served read of ``STATUS``
+   * - 094
+     - ``spare_094_13``
+     - ``HB1xp67``
+     - hold delay of that read, whose path from the APB tree is short in
+       shift mode
+   * - 094
+     - ``spare_094_01``
+     - ``INVx2``
+     - ``late_seen_q`` from the flop's ``QN``
+   * - 094
+     - ``spare_094_08``
+     - ``AO22x1``
+     - ``rdata_q[8]``'s next state: the old term or the ``STATUS`` read
+
+The hold delay cell ``hold17244`` at ``rdata_q[8]`` was taken out of its
+chain with its input tied low, so the read path keeps its setup slack. No
+cell was added, removed, resized or moved. The 21 nets whose pins changed
+were routed again on M2 and M3 and every other net keeps its wiring. The
+masks that changed are M1 (via pads only), V1 to V4 and M2 to M5, since the
+nets routed again had wires up to M5. V5 and everything above, the reserved
+M7 tracks included, are unchanged.
+
+After release 1.5, 122 groups are untouched. Group 000 has 11 free gates
+and no free flop, and group 094 has 10 free gates and its flop. For every
+type that a group used up, every register still has a group with a free
+cell of that type within 31.00 um (``make check-spares-routed`` on the ECO
+layout), as before the ECO.
 Timing models and views
 -----------------------
 

@@ -50,3 +50,7 @@ spares-1,2026-12-23,563f507,final and sign-off --only,16.4,0,14.1,,0,11538,124 s
 spares-2,2026-12-23,563f507 with each corner a mode (trial),final and sign-off --only,16.2,0,14.1,,0,,sign-off setup +25.0 hold -3.4 at FF (26 ends) power 124.97 mW; port budgets chosen before parasitics
 closure-6,2026-12-23,22de22f (clean clone),make signoff,18.4,0,14.1,,0,11538,SIGNOFF PASS txsched with 28 checks; goals 7 of 7; 75180 cells; 124 spare groups; 1304 holdN (target 1300 missed by 4); rate-switch phases open; LEF equal to 1.3's
 release-5,2026-12-23,22de22f (build of closure-6),sign-off --release,28.1,0,7.1,,0,11538,SIGNOFF PASS txsched with 29 checks; record 18 of 18
+eco-1,2026-12-24,99cce4f (trial),ECO final,-38.8,-81.5,-93.6,,3,11538,first spare mapping; AO22 after rdata_q[8]'s hold cells; crossing taps before their hold cells; M2 to M4
+eco-4,2026-12-24,99cce4f and trial mapping,ECO final and sign-off --only,18.4,0,14.2,,0,11538,taps by slack on M2 and M3; sign-off gatesim and equivalence failed on a wrong clear tap
+eco-7,2026-12-24,5c6f2f6,ECO final and sign-off --only,18.4,0,13.3,,0,11538,exhaustive decode match; equiv 6/6 rtl 6/6 gatesim 24/24; frozen changes M1 to M7
+closure-7,2026-12-24,84455b1 (clean clone),make signoff,18.4,0,13.3,,0,11538,release 1.4 rebuilt with the DEF digest of a clean build of d277804; ECO SIGNOFF PASS txsched_late_seen with 29 checks; frozen 14/14 (V5 up held); 0 cells added removed resized moved; 21 nets rerouted; LEF same lines as 1.4
