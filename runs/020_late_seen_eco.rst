@@ -256,8 +256,9 @@ configuration ended::
 
 The first call of the command in that run, on release 1.4's configuration,
 stopped with ``SIGNOFF ERROR`` (its folder held files of an earlier run that
-had been stopped), so it was run again on the same build; its verdict is in
-the README.
+had been stopped), so it was run again on the same build, with
+``--record``, and ended ``SIGNOFF PASS txsched: 28 passed`` with the goals
+passing 7 of 7 and the same recorded figures as ``closure-6``.
 
 .. list-table:: Release 1.4 (``closure-6``) and release 1.5 (``closure-7``)
    :header-rows: 1

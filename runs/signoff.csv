@@ -15,6 +15,22 @@ txsched,setup_slack_ns,0.028131
 txsched,synth_cells,64053
 txsched,timed_endpoints,99208
 txsched,wire_length_um,739863
+txsched_late_seen,bench_beat_rate_pct,100
+txsched_late_seen,bench_cycles,4149
+txsched_late_seen,bench_header_rate_pct,100
+txsched_late_seen,cell_area_um2,11537.9
+txsched_late_seen,core_area_um2,45458.7
+txsched_late_seen,die_area_um2,47370.6
+txsched_late_seen,excepted_endpoints,1858
+txsched_late_seen,exceptions,66
+txsched_late_seen,hold_slack_ns,0.007121
+txsched_late_seen,max_delays_ns,24
+txsched_late_seen,period_ns,1
+txsched_late_seen,power_mw,124.951
+txsched_late_seen,setup_slack_ns,0.028131
+txsched_late_seen,synth_cells,64178
+txsched_late_seen,timed_endpoints,99214
+txsched_late_seen,wire_length_um,739981
 txsched_stat_clear,bench_beat_rate_pct,100
 txsched_stat_clear,bench_cycles,4149
 txsched_stat_clear,bench_header_rate_pct,100
