@@ -258,7 +258,12 @@ The first call of the command in that run, on release 1.4's configuration,
 stopped with ``SIGNOFF ERROR`` (its folder held files of an earlier run that
 had been stopped), so it was run again on the same build, with
 ``--record``, and ended ``SIGNOFF PASS txsched: 28 passed`` with the goals
-passing 7 of 7 and the same recorded figures as ``closure-6``.
+passing 7 of 7 and the same recorded figures as ``closure-6``. The release
+run on the ECO's configuration (``release-6``, same build) ended::
+
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS txsched_late_seen: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 .. list-table:: Release 1.4 (``closure-6``) and release 1.5 (``closure-7``)
    :header-rows: 1

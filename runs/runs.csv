@@ -54,3 +54,4 @@ eco-1,2026-12-24,99cce4f (trial),ECO final,-38.8,-81.5,-93.6,,3,11538,first spar
 eco-4,2026-12-24,99cce4f and trial mapping,ECO final and sign-off --only,18.4,0,14.2,,0,11538,taps by slack on M2 and M3; sign-off gatesim and equivalence failed on a wrong clear tap
 eco-7,2026-12-24,5c6f2f6,ECO final and sign-off --only,18.4,0,13.3,,0,11538,exhaustive decode match; equiv 6/6 rtl 6/6 gatesim 24/24; frozen changes M1 to M7
 closure-7,2026-12-24,84455b1 (clean clone),make signoff,18.4,0,13.3,,0,11538,release 1.4 rebuilt with the DEF digest of a clean build of d277804; ECO SIGNOFF PASS txsched_late_seen with 29 checks; frozen 14/14 (V5 up held); 0 cells added removed resized moved; 21 nets rerouted; LEF same lines as 1.4
+release-6,2026-12-24,84455b1 (build of closure-7),sign-off --release on the ECO configuration,28.1,0,7.1,,0,11538,SIGNOFF PASS txsched_late_seen with 30 checks; goals 10 of 10; record 18 of 18
