@@ -85,6 +85,7 @@ module core_regs (
   logic [16:0] desc_err_sum;
   logic [16:0] load_err_sum;
   logic [4:0]  stat_clear;
+  logic        late_seen_q;
   logic [2:0]  desc_err_events;
 
   // synchronize the request
@@ -130,7 +131,7 @@ module core_regs (
         ADDR_STAT_LATE_CPL:  read_data = stat_late_cpl_q;
         ADDR_STAT_PAT_STALL: read_data = stat_pat_stall_q;
         ADDR_STAT_ERR:       read_data = {stat_load_err_q, stat_desc_err_q};
-        ADDR_STATUS:         read_data = {24'h0, st_eng_running, st_rate_ack, st_cal_empty, st_cpl_empty, st_resync};
+        ADDR_STATUS:         read_data = {23'h0, late_seen_q, st_eng_running, st_rate_ack, st_cal_empty, st_cpl_empty, st_resync};
         ADDR_STAT_CLEAR:     read_data = 32'h0;
         default:             defined   = 1'b0;
       endcase
@@ -251,6 +252,17 @@ module core_regs (
         stat_load_err_q <= load_err_sum[16] ? 16'hFFFF : load_err_sum[15:0];
       end
     end
+  end
+
+  // Hold a late completion until STAT_CLEAR bit 2. An event at the clearing
+  // edge wins, as it does in the counter.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      late_seen_q <= 1'b0;
+    else if (ev_late_cpl)
+      late_seen_q <= 1'b1;
+    else if (stat_clear[2])
+      late_seen_q <= 1'b0;
   end
 
 endmodule
