@@ -66,8 +66,7 @@ FLOW_VARIABLES = $(foreach name,$(filter-out TXS_THREADS,$(filter TXS_%,$(.VARIA
 stage_files = $(BUILD)/$(1)/$(TOP).def $(BUILD)/$(1)/$(TOP).v
 
 # With LAYOUT_GIVEN set, the stages have no rules, and the checks below take
-# the final layout in BUILD as it stands. The ECO's checks run so, since a
-# sub-make must never rebuild the release flow into the ECO's folder.
+# the final layout in BUILD as it stands.
 ifeq ($(LAYOUT_GIVEN),)
 $(eval $(call stage,floorplan,TXS_NETLIST=$(BUILD)/synth/$(TOP).v,$(BUILD)/synth/$(TOP).v))
 $(eval $(call stage,place,TXS_IN_DB=$(BUILD)/floorplan/$(TOP).odb,$(call stage_files,floorplan)))
@@ -109,7 +108,7 @@ model:
 	FORMAL_BUILD=$(BUILD)/formal formal/run_models.sh
 
 # what CI runs on every landing
-ci: bench eco-bench place equiv early check-floorplan check-spares scan-flush reset-x apb-handshake
+ci: bench place equiv early check-floorplan check-spares scan-flush reset-x apb-handshake
 
 # the whole flow to GDS, then sign-off
 # checks on the final layout
@@ -131,18 +130,15 @@ check-spares-routed: $(BUILD)/final/$(TOP).def
 include scripts/rate_switch.mk
 
 # The release from a clean checkout: the flow to GDS, the sign-off command
-# and the project's own checks on the final layout, then the same for the
-# ECO on that layout. SIGNOFF_ARGS passes options such as --record to the
-# command. Every part runs, and the target fails at the end if any failed.
+# and the project's own checks on the final layout. SIGNOFF_ARGS passes
+# options such as --record to the command. Every part runs, and the target
+# fails at the end if any failed.
 signoff: final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
 	$(MAKE) -k check-clock-tree check-slvt check-routed check-spares-routed scan-flush reset-x rate-switch apb-handshake hold-buffers handoff \
 		CHECK_NETLIST=$(BUILD)/final/$(TOP).v; echo $$? > $(BUILD)/checks.status
-	$(MAKE) eco-layout eco-synth; echo $$? > $(BUILD)/eco.status
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/eco_signoff.status
-	$(MAKE) -k eco-checks eco-handoff; echo $$? > $(BUILD)/eco_checks.status
 	@failed=0; \
-	for part in signoff checks eco eco_signoff eco_checks; do \
+	for part in signoff checks; do \
 		status=$$(cat $(BUILD)/$$part.status 2>/dev/null || echo missing); \
 		echo "signoff: $$part exit $$status"; \
 		test "$$status" = 0 || failed=1; \
@@ -151,7 +147,6 @@ signoff: final
 
 include scripts/handoff.mk
 include scripts/hold_buffers.mk
-include eco/eco.mk
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/views
