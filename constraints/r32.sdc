@@ -1,7 +1,11 @@
 # txsched r32 mode
 
+# tx64_clk period in ps: the specification's 1000, or 909 for the fast
+# grade, from TXS_TX64_PERIOD. Bounds of one core period follow it.
+set tx64_period [expr {[info exists ::env(TXS_TX64_PERIOD)] && $::env(TXS_TX64_PERIOD) ne "" ? $::env(TXS_TX64_PERIOD) : 1000}]
+
 # clocks
-create_clock -name tx64_clk -period 1000 [get_ports tx64_clk]
+create_clock -name tx64_clk -period $tx64_period [get_ports tx64_clk]
 create_clock -name tx32_clk -period 2000 [get_ports tx32_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 60 [get_clocks tx64_clk]

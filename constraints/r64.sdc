@@ -1,7 +1,11 @@
 # txsched r64 mode
 
+# tx64_clk period in ps: the specification's 1000, or 909 for the fast
+# grade, from TXS_TX64_PERIOD. Bounds of one core period follow it.
+set tx64_period [expr {[info exists ::env(TXS_TX64_PERIOD)] && $::env(TXS_TX64_PERIOD) ne "" ? $::env(TXS_TX64_PERIOD) : 1000}]
+
 # clocks
-create_clock -name tx64_clk -period 1000 [get_ports tx64_clk]
+create_clock -name tx64_clk -period $tx64_period [get_ports tx64_clk]
 create_clock -name tx32_clk -period 2000 [get_ports tx32_clk]
 create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 30 [get_clocks tx64_clk]
@@ -71,10 +75,10 @@ set_output_delay {*}$core -min 0 $scan_core_outputs
 # that reads it. Bound it to one period of the capturing clock, so that a new
 # level is seen within a cycle. The synchronizers absorb metastability, so
 # hold is not checked. In this mode the 32 branch request is held off.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports ll_rate64] -to [get_pins u_clock_mux.u_en64_meta/D]
+set_max_delay -ignore_clock_latency $tx64_period -from [get_ports ll_rate64] -to [get_pins u_clock_mux.u_en64_meta/D]
 set_false_path -hold -from [get_ports ll_rate64] -to [get_pins u_clock_mux.u_en64_meta/D]
 # ll_rate64 into the rate controller's synchronizer, as above
-set_max_delay -ignore_clock_latency 1000 -from [get_ports ll_rate64] -to [get_pins u_rate_ctrl.u_sync_rate.meta_q*/D]
+set_max_delay -ignore_clock_latency $tx64_period -from [get_ports ll_rate64] -to [get_pins u_rate_ctrl.u_sync_rate.meta_q*/D]
 set_false_path -hold -from [get_ports ll_rate64] -to [get_pins u_rate_ctrl.u_sync_rate.meta_q*/D]
 
 # core_rst_n asserts asynchronously and is released through the reset
@@ -82,7 +86,7 @@ set_false_path -hold -from [get_ports ll_rate64] -to [get_pins u_rate_ctrl.u_syn
 # for recovery. The release is asynchronous to every clock and the second
 # stage of each chain absorbs metastability, so removal is not checked.
 set core_reset_pins [get_pins {u_reset_core.u_stage1/RESETN u_reset_core.u_stage2/SETN u_clock_mux.u_en*_meta/RESETN u_clock_mux.u_en*_sync/SETN}]
-set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n] -to $core_reset_pins
+set_max_delay -ignore_clock_latency $tx64_period -from [get_ports core_rst_n] -to $core_reset_pins
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_pins
 
 # apb_clk: APB ports, from the mean arrival at the APB registers
@@ -101,7 +105,7 @@ set_output_delay {*}$apb -min 0 $scan_apb_outputs
 # The APB request and the core's acknowledge each cross in a two-flop
 # synchronizer of the capturing clock, bounded to one period of that clock.
 # The synchronizers absorb metastability, so hold is not checked.
-set_max_delay -ignore_clock_latency 1000 -from [get_cells u_apb_regs.u_bridge.req_q*] -to [get_pins u_apb_regs.u_core.u_sync_req.meta_q*/D]
+set_max_delay -ignore_clock_latency $tx64_period -from [get_cells u_apb_regs.u_bridge.req_q*] -to [get_pins u_apb_regs.u_core.u_sync_req.meta_q*/D]
 set_false_path -hold -from [get_cells u_apb_regs.u_bridge.req_q*] -to [get_pins u_apb_regs.u_core.u_sync_req.meta_q*/D]
 # the core's acknowledge into the APB synchronizer, as above
 set_max_delay -ignore_clock_latency 10000 -from [get_cells u_apb_regs.u_core.ack_q*] -to [get_pins u_apb_regs.u_bridge.u_sync_ack.meta_q*/D]
@@ -114,7 +118,7 @@ set_false_path -hold -from [get_cells u_reset_core.u_stage2] -to [get_pins u_apb
 # the request until the acknowledge has fallen. Bounded to one core period,
 # they settle before the request leaves the second synchronizer stage, and
 # they do not change while the core reads them, so hold is not checked.
-set_max_delay -ignore_clock_latency 1000 -from [get_cells {u_apb_regs.u_bridge.addr_q* u_apb_regs.u_bridge.write_q* u_apb_regs.u_bridge.wdata_q*}] -to [get_clocks tx64_clk]
+set_max_delay -ignore_clock_latency $tx64_period -from [get_cells {u_apb_regs.u_bridge.addr_q* u_apb_regs.u_bridge.write_q* u_apb_regs.u_bridge.wdata_q*}] -to [get_clocks tx64_clk]
 set_false_path -hold -from [get_cells {u_apb_regs.u_bridge.addr_q* u_apb_regs.u_bridge.write_q* u_apb_regs.u_bridge.wdata_q*}] -to [get_clocks tx64_clk]
 # The core holds its read data and error from before it raises the
 # acknowledge until the request has fallen: the same scheme the other way.

@@ -1,7 +1,11 @@
 # txsched shift mode
 
+# tx64_clk period in ps: the specification's 1000, or 909 for the fast
+# grade, from TXS_TX64_PERIOD. Bounds of one core period follow it.
+set tx64_period [expr {[info exists ::env(TXS_TX64_PERIOD)] && $::env(TXS_TX64_PERIOD) ne "" ? $::env(TXS_TX64_PERIOD) : 1000}]
+
 # clocks
-create_clock -name tx64_clk -period 1000 [get_ports tx64_clk]
+create_clock -name tx64_clk -period $tx64_period [get_ports tx64_clk]
 create_clock -name tx32_clk -period 2000 [get_ports tx32_clk]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 60 [all_clocks]
@@ -76,7 +80,7 @@ set_input_delay {*}$scan -min 0 [get_ports {core_rst_n apb_rst_n}]
 # that reads it. Bound it to one period of the capturing clock, so that a new
 # level is seen within a cycle. The synchronizers absorb metastability, so
 # hold is not checked.
-set_max_delay -ignore_clock_latency 1000 -from [get_ports ll_rate64] -to [get_pins u_clock_mux.u_en64_meta/D]
+set_max_delay -ignore_clock_latency $tx64_period -from [get_ports ll_rate64] -to [get_pins u_clock_mux.u_en64_meta/D]
 set_false_path -hold -from [get_ports ll_rate64] -to [get_pins u_clock_mux.u_en64_meta/D]
 # ll_rate64 into the 32 branch synchronizer, as above
 set_max_delay -ignore_clock_latency 2000 -from [get_ports ll_rate64] -to [get_pins u_clock_mux.u_en32_meta/D]
@@ -87,7 +91,7 @@ set_false_path -hold -from [get_ports ll_rate64] -to [get_pins u_rate_ctrl.u_syn
 
 # The other branch's enable reaches the first stage of each branch enable
 # synchronizer. Bound it to one period of that branch, as ll_rate64.
-set_max_delay -ignore_clock_latency 1000 -from [get_clocks tx32_clk] -to [get_pins u_clock_mux.u_en64_meta/D]
+set_max_delay -ignore_clock_latency $tx64_period -from [get_clocks tx32_clk] -to [get_pins u_clock_mux.u_en64_meta/D]
 set_false_path -hold -from [get_clocks tx32_clk] -to [get_pins u_clock_mux.u_en64_meta/D]
 # the same into the 32 branch synchronizer
 set_max_delay -ignore_clock_latency 2000 -from [get_clocks tx64_clk] -to [get_pins u_clock_mux.u_en32_meta/D]
@@ -96,7 +100,7 @@ set_false_path -hold -from [get_clocks tx64_clk] -to [get_pins u_clock_mux.u_en3
 # reset bypass) reaches the same first stages from scan_clk. Its ports arrive
 # up to 4 ns after scan_clk in this mode, so the bound is that delay plus one
 # period of the capturing branch.
-set_max_delay -ignore_clock_latency 5000 -from [get_clocks scan_clk] -to [get_pins u_clock_mux.u_en64_meta/D]
+set_max_delay -ignore_clock_latency [expr {4000 + $tx64_period}] -from [get_clocks scan_clk] -to [get_pins u_clock_mux.u_en64_meta/D]
 set_false_path -hold -from [get_clocks scan_clk] -to [get_pins u_clock_mux.u_en64_meta/D]
 # the same into the 32 branch synchronizer
 set_max_delay -ignore_clock_latency 6000 -from [get_clocks scan_clk] -to [get_pins u_clock_mux.u_en32_meta/D]
@@ -113,5 +117,5 @@ set_false_path -hold -from [get_cells u_clock_mux.u_en*_sync] -to [get_pins u_ra
 # recovery bound is that delay plus one tx64_clk period. Removal is left to
 # the synchronizers.
 set enable_reset_pins [get_pins {u_clock_mux.u_en*_meta/RESETN u_clock_mux.u_en*_sync/SETN}]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports core_rst_n] -to $enable_reset_pins
+set_max_delay -ignore_clock_latency [expr {4000 + $tx64_period}] -from [get_ports core_rst_n] -to $enable_reset_pins
 set_false_path -hold -from [get_ports core_rst_n] -to $enable_reset_pins

@@ -1,17 +1,4 @@
-# txsched: modes, memories, scan and crossings of every layout
-
-# modes, the main one first
-[[mode]]
-name = "r64"
-sdc = ["constraints/r64.sdc"]
-
-[[mode]]
-name = "r32"
-sdc = ["constraints/r32.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# txsched: memories, scan and crossings of every layout and grade
 
 # memories, with the project's own models
 [[macro]]

@@ -9,20 +9,31 @@ synth = "build/synth/txsched.v"
 def = "$layout/txsched.def"
 gds = "$layout/txsched.gds"
 
-# Release 1.4 targets: spare cells for metal-only fixes, with the hold
-# buffers and setup of release 1.3 kept
-[[goal]]
-figure = "placed_cells"
-max = 76000
+# modes, the main one first, with tx64_clk at the specification's 1.0 GHz
+[[mode]]
+name = "r64"
+sdc = ["constraints/r64.sdc"]
+vars = { TXS_TX64_PERIOD = "1000" }
 
-[[goal]]
-figure = "cell_area_um2"
-max = 11700
+[[mode]]
+name = "r32"
+sdc = ["constraints/r32.sdc"]
+vars = { TXS_TX64_PERIOD = "1000" }
 
-[[goal]]
-figure = "power_mw"
-max = 125.0
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { TXS_TX64_PERIOD = "1000" }
 
+# Release 1.6 targets at 1.0 GHz on the layout built for the fast grade
 [[goal]]
 figure = "setup_slack_r64_SS_ns"
 min = 0.020
+
+[[goal]]
+figure = "power_mw"
+max = 131.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 12100

@@ -1,0 +1,36 @@
+include = ["signoff/txsched.limits.toml", "signoff/txsched.common.toml"]
+design = "design.json"
+
+[vars]
+layout = "build/final"
+
+[files]
+synth = "build/synth/txsched.v"
+def = "$layout/txsched.def"
+gds = "$layout/txsched.gds"
+
+# modes, the main one first, with tx64_clk at the fast grade's 1.1 GHz
+[[mode]]
+name = "r64"
+sdc = ["constraints/r64.sdc"]
+vars = { TXS_TX64_PERIOD = "909" }
+
+[[mode]]
+name = "r32"
+sdc = ["constraints/r32.sdc"]
+vars = { TXS_TX64_PERIOD = "909" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { TXS_TX64_PERIOD = "909" }
+
+# The fast grade: tx64_clk at 909 ps in every mode. Port budgets,
+# uncertainties and derates stay the specification's in absolute terms.
+[[goal]]
+figure = "period_ns"
+max = 0.909
+
+[[goal]]
+figure = "setup_slack_r64_SS_ns"
+min = 0.0
