@@ -56,6 +56,12 @@ read_rtl -top txsched -ignore_assertions -arrays bits {*}$files
 # read the r64 constraints
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# Time the core on tx64_clk alone. This timer takes both PLL clocks through
+# the clock mux, although the r64 constraints hold the 32 branch off at its
+# enable synchronizer, and at a tx64_clk period that does not divide 2 ns
+# the two clocks' edges then meet within a few ps on every core path.
+set_case_analysis 0 [get_ports tx32_clk]
+
 # Keep the clock mux, the test mux and the reset synchronizers exactly as
 # instantiated, and every clock gate, also one whose enable is constant.
 set_dont_touch [get_cells {u_clock_mux.u_* u_apb_clock_mux.u_* u_reset_core.u_* u_reset_apb.u_*}]
