@@ -29,6 +29,7 @@ if {$stage ne "place"} {
 }
 read_sdc $sdc
 apply_timing_settings
+set_routing_layers -signal ${signal_layer_min}-${signal_layer_max} -clock ${clock_layer_min}-${clock_layer_max}
 if {$stage in {place cts}} {
   estimate_parasitics -placement
 } else {
