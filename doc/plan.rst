@@ -1053,13 +1053,29 @@ Since no group stands within 2 um of a memory's pin edge, the routes into
 the register files keep their room.
 
 A metal-only fix reaches the spares on the signal layers alone. The cells,
-their places, the fill and decap cells, the taps, M1 with its pins and
-rails, V0 and everything below it stay as they are. Because the router
-reaches every pin by V1 from M2 and puts no wire on M1, the tie nets run on
-M2 and above, so cutting a spare input from its tie and wiring it to a
-signal changes only V1 and the layers above it. A fix may change wires on
-M2 to M7 and cuts V1 to V6. It must leave the power grid (the M1 and M2
-rails and the straps on M5 to M9) and the reserved M7 tracks as they are.
+their places, the fill and decap cells, the taps, the M1 pins and rails, V0
+and everything below it stay as they are. The router reaches every pin by
+V1 from M2 and puts no wire on M1, so the tie nets run on M2 and above. M1
+still changes, because each new V1 cut lands an M1 pad on the cell pin.
+These pads are the only change on M1, and the frozen check of the sign-off
+counts each of them as a change of that layer. Every cell pin in the kit is
+on M1, so no fix that connects a pin leaves the M1 mask as it was.
+
+A net that is routed again loses its old wires, so a fix also changes every
+layer that a rerouted net used before. Release 1.5 routed its 21 changed
+nets on M2 and M3 alone, but the two read decodes that it tapped had wires
+up to M5, and M4 and M5 changed with them. Its masks were M1 (V1 pads
+only), V1 to V4 and M2 to M5. V5 and above, the power grid and the reserved
+M7 tracks did not change.
+
+A metal-only fix therefore changes the M1 pads under its new V1 cuts, and
+V1 and every layer up to the highest one of any net that it routes again.
+To keep that to the layers of the new wiring, the next fix keeps the
+existing wires of every net that it taps and adds only the new branch,
+routed from a point on the old wire to the spare's pin. Only the layers of
+the new nets and branches then change. A fix must leave the power grid (the
+M1 and M2 rails and the straps on M5 to M9) and the reserved M7 tracks as
+they are.
 
 
 Power grid
