@@ -654,6 +654,88 @@ and from the enables to the rate controller (T23) are constant under T4 and T5
 in the functional modes. They are therefore bounded only in ``shift``, and in
 normal operation they rest on the rate-switch test.
 
+Fast grade
+~~~~~~~~~~
+
+A fast grade runs ``tx64_clk`` at 1.1 GHz (909 ps), for an exerciser that
+drives its link layer 10% above the nominal beat rate in margin tests.
+``tx32_clk`` stays at 500 MHz, and ``scan_clk`` and ``apb_clk`` at 100 MHz.
+One layout serves both grades and is signed off twice, at the
+specification's 1.0 GHz in the primary configuration
+(``signoff/txsched.toml``) and at 909 ps (``signoff/txsched_fast.toml``).
+The flow builds the layout against the fast grade's constraints, so the
+1.0 GHz reading has more slack than it needs.
+
+The three mode files take the period in ps from the environment variable
+``TXS_TX64_PERIOD``, and use 1000 when it is unset. Nothing else in them
+names a grade. The port budgets, the clock uncertainties and the derates
+keep the specification's values in picoseconds, because they stand for the
+link layer's and host DMA's own delays and for the clock's jitter, none of
+which shrinks when a part is binned faster. The 91 ps are therefore taken
+from the block's share of every path. The pick loop of section Throughput
+and latency keeps about 780 ps for logic after uncertainty, OCV and the
+flops, which is about 29 levels.
+
+A bound that the constraints state as one core period follows the period.
+The rows of the table above change as follows at the fast grade, and every
+other bound keeps its value:
+
+.. list-table:: Bounds that follow the tx64_clk period
+   :header-rows: 1
+   :widths: 8 40 14 19 19
+
+   * - Row
+     - Path
+     - Mode
+     - 1.0 GHz
+     - Fast grade
+   * - T8
+     - ``ll_rate64`` into the 64 branch enable synchronizer
+     - ``r64``, ``shift``
+     - 1 ns
+     - 909 ps
+   * - T10
+     - ``ll_rate64`` into the rate controller's synchronizer
+     - ``r64``
+     - 1 ns
+     - 909 ps
+   * - T11
+     - ``core_rst_n`` into the reset and mux enable synchronizers
+     - ``r64``
+     - 1 ns
+     - 909 ps
+   * - T13
+     - APB request into the core's synchronizer
+     - ``r64``
+     - 1 ns
+     - 909 ps
+   * - T16
+     - the bridge's held address, direction and write data into
+       ``tx64_clk``
+     - ``r64``
+     - 1 ns
+     - 909 ps
+   * - T19
+     - ``tx32_clk`` into the 64 branch enable synchronizer
+     - ``shift``
+     - 1 ns
+     - 909 ps
+   * - T12
+     - ``core_rst_n`` into the mux enable synchronizers
+     - ``shift``
+     - 5 ns
+     - 4.909 ns
+   * - T21
+     - ``scan_clk`` into the 64 branch enable synchronizer
+     - ``shift``
+     - 5 ns
+     - 4.909 ns
+
+T12 and T21 keep the 4 ns port delay of ``shift`` and add one ``tx64_clk``
+period. In ``r32`` only the ``tx64_clk`` period itself changes, because
+that clock runs nothing there but the 64 branch enable synchronizer, and
+every bound of that mode is a ``tx32_clk`` or ``apb_clk`` period.
+
 
 Scan and clock gating
 ---------------------
