@@ -315,35 +315,46 @@ scan chain. ``make check-spares`` (placed design) and ``make
 check-spares-routed`` (final layout) list the groups and hold them to the
 plan.
 
-A fix uses a spare as follows. ``make eco-layout`` runs these steps for the
-ECO named by ``ECO_NAME``, from the release's final DEF:
+A fix uses the spares in four steps, which start from the release's final
+DEF and netlist. Release 1.5's commit (05fa75d, tag ``v1.5``) holds a
+script for each of them.
 
-1. Find the existing nets that carry the signals the fix needs.
-   ``eco/find_nets.py`` simulates the cones of the release netlist against
-   each signal's function, given in ``eco/NAME.nets``, and lists every net
-   that carries it or its inverse.
-2. Pick the groups nearest the logic to change, and rewire the spares by
-   hand in ``eco/NAME.tcl``: disconnect the inputs that the fix needs from
-   their tie net and connect them to the signals, and connect the outputs to
-   the loads. Tap each signal on the net with the most setup slack within
-   30 um, because the new load slows every path through it.
+1. Find the existing nets that carry the signals the fix needs. Simulate
+   the cones of the release netlist against the function of each signal,
+   with every combination of the function's register terms, each against
+   random values of the other leaves, and list every net that carries the
+   signal or its inverse. On random vectors alone, a decode that is true
+   for one combination in thousands can match the wrong net.
+2. Pick the groups nearest the logic to change and rewire their spares.
+   Disconnect the inputs that the fix needs from their tie net, connect
+   them to the signals, and connect the outputs to the loads. Tap each
+   signal on the net with the most setup slack within 30 um, because the
+   new load slows every path through it. Of equal slacks, take the net
+   whose wires stay on the lowest layers.
 3. For a new state bit, keep the flop's clock as it is, and connect ``SI``,
    ``SE`` and ``QN`` into a chain of 1,019 flops.
-4. Route the nets whose pins changed, and no other. ``eco/route_held.tcl``
-   holds every other net as fixed shapes and routes the changed nets on M2
-   and M3, and ``eco/splice_def.py`` puts their routes back into the DEF, so
-   every other wire stays exactly as it was.
+4. Route the nets whose pins changed, and no other. The router moves the
+   wires of neighbouring nets even when they are marked fixed, so hold
+   every other net as fixed special shapes while it runs. Then splice the
+   new routes back into the DEF, so that every other wire stays exactly as
+   it was. Keep the existing wires of each tapped net and route only its
+   new branch, from a point on the old wire to the spare's pin.
 
 The cells, their places, fill, decaps and taps, V0 and what lies below it
-do not change, nor do the power grid and the reserved M7 tracks. M1 gains
-the landing pads of the new V1 vias on the pins. A net that is routed again
-loses its old wires, so the layers that those used change too.
+do not change, nor do the power grid and the reserved M7 tracks. M1 changes
+by the landing pad of each new V1 cut on a cell pin and by nothing else,
+and the frozen check of the sign-off counts each pad as a change of M1. A
+fix changes V1 and every layer up to the highest one of any net that it
+routes again, because a net that is routed again loses its old wires. A
+fix that keeps the wires of its tapped nets and adds only branches
+therefore changes no more than the layers of its new wiring. The plan's
+section on spare cells gives the reasons.
 
 Release 1.5
 ~~~~~~~~~~~
 
-Release 1.5 adds ``STATUS[8]`` (``late_seen``, see :doc:`interface`) to the
-layout of release 1.4 on metal alone. It uses seven spares of two groups:
+Release 1.5 added ``STATUS[8]`` (``late_seen``, see :doc:`interface`) to the
+layout of release 1.4 on metal alone. It used seven spares of two groups:
 
 .. list-table:: Spares in use in release 1.5
    :header-rows: 1
@@ -356,7 +367,7 @@ layout of release 1.4 on metal alone. It uses seven spares of two groups:
    * - 000
      - ``spare_000_00``
      - ``SDFHx1``
-     - ``late_seen_q``, on scan chain 4 (now 1,020 flops)
+     - ``late_seen_q``, on scan chain 4 (then 1,020 flops)
    * - 000
      - ``spare_000_09``
      - ``AOI21x1``
@@ -384,18 +395,25 @@ layout of release 1.4 on metal alone. It uses seven spares of two groups:
      - ``rdata_q[8]``'s next state: the old term or the ``STATUS`` read
 
 The hold delay cell ``hold17244`` at ``rdata_q[8]`` was taken out of its
-chain with its input tied low, so the read path keeps its setup slack. No
+chain with its input tied low, so the read path kept its setup slack. No
 cell was added, removed, resized or moved. The 21 nets whose pins changed
-were routed again on M2 and M3 and every other net keeps its wiring. The
-masks that changed are M1 (via pads only), V1 to V4 and M2 to M5, since the
-nets routed again had wires up to M5. V5 and everything above, the reserved
-M7 tracks included, are unchanged.
+were routed again on M2 and M3, and every other net kept its wiring. The
+masks that changed were M1 (via pads only), V1 to V4 and M2 to M5, since
+two of the tapped read decodes had wires up to M5. V5 and everything above,
+the reserved M7 tracks included, were unchanged.
 
-After release 1.5, 122 groups are untouched. Group 000 has 11 free gates
-and no free flop, and group 094 has 10 free gates and its flop. For every
-type that a group used up, every register still has a group with a free
+After release 1.5, 122 groups were untouched. Group 000 had 11 free gates
+and no free flop, and group 094 had 10 free gates and its flop. For every
+type that a group used up, every register still had a group with a free
 cell of that type within 31.00 um (``make check-spares-routed`` on the ECO
-layout), as before the ECO.
+layout), as before the ECO. Release 1.5's commit keeps the scripts and the
+sign-off configuration of the ECO.
+
+From release 1.6 on, ``STATUS[8]`` is part of the RTL and is built into the
+new layout like any other register. Every spare is free again on that
+layout, in all 124 groups.
+
+
 Timing models and views
 -----------------------
 
