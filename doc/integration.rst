@@ -414,6 +414,74 @@ new layout like any other register. Every spare is free again on that
 layout, in all 124 groups.
 
 
+Fast grade
+----------
+
+The block also runs with ``tx64_clk`` at 1.1 GHz (909 ps), in an exerciser
+that drives its link layer 10% above the nominal beat rate in margin tests.
+Both grades use one layout, which is signed off at 1.0 GHz and at 909 ps.
+For the fast grade, supply ``tx64_clk`` from a PLL at 1.1 GHz. ``tx32_clk``
+stays at 500 MHz, ``scan_clk`` and ``apb_clk`` at 100 MHz, and the pins,
+the power grid and the reserved M7 tracks are as above.
+
+The port budgets of :doc:`interface` keep their values in ns at the fast
+grade, and count from the block's mean clock arrival at the port registers
+as at 1.0 GHz. Your side of each path keeps its time, and the shorter cycle
+comes out of the block's side.
+
+.. list-table:: Port budgets in r64 at both grades
+   :header-rows: 1
+   :widths: 34 10 26 15 15
+
+   * - Ports
+     - Budget
+     - Your side
+     - Block, 1.0 GHz
+     - Block, 1.1 GHz
+   * - ``ll_tx_`` outputs, ``ll_cr_resync``, ``ll_rx_ready``,
+       ``ll_rate_ack``
+     - 400 ps
+     - wires, setup and your clock uncertainty after the output is valid
+     - valid 600 ps after the edge
+     - valid 509 ps after the edge
+   * - ``ll_tx_ready`` and the ``ll_cr_`` inputs
+     - 450 ps
+     - clock to output and wires
+     - 550 ps
+     - 459 ps
+   * - ``ll_rx_valid``, ``ll_rx_hdr``
+     - 500 ps
+     - clock to output and wires
+     - 500 ps
+     - 409 ps
+   * - ``sl_`` inputs and ``sl_ready``
+     - 550 ps
+     - host DMA's delay across the die
+     - 450 ps
+     - 359 ps
+
+The APB ports keep their 4 ns against ``apb_clk``, and ``r32`` and
+``shift`` keep their budgets. Build your tree so that your registers on
+these ports see the clock at the block's mean arrival, as for 1.0 GHz.
+
+The rate switch is unchanged. ``ll_rate64`` and ``ll_rate_ack`` follow the
+sequence of section Rate switch, with the 1.1 GHz PLL in place of the 1.0
+GHz one, and ``ll_rate64`` stays asynchronous.
+
+The fast grade's constraints are the mode constraints of the block read
+with the ``tx64_clk`` period at 909 ps. The clock uncertainties and
+derates stay as at 1.0 GHz, and the crossing bounds of one core period
+follow the period (909 ps, or 4.909 ns where ``shift`` adds its 4 ns port
+delay). :doc:`plan` lists them in section Fast grade. The SDC views of ``make
+handoff`` carry the period that the environment variable
+``TXS_TX64_PERIOD`` (in ps) holds when they are written, so a set of views
+serves one grade. Take the views of each grade from a run at that grade.
+
+The power and IR drop figures above were measured at 1.0 GHz. The block's
+switching power rises with the clock rate, so plan the supply of the fast
+grade for more than those figures.
+
+
 Timing models and views
 -----------------------
 
