@@ -11,7 +11,11 @@
 
 module rate_switch_pulse_tb;
 
-  localparam real PULSE_MIN_NS = 0.5;
+  // The narrowest pulse allowed is half the tx64_clk period, 500 ps at
+  // 1.0 GHz and 454.5 ps at 1.1 GHz, unless +pulse_min_ps sets it.
+  real pulse_min_ns;
+
+  initial pulse_min_ns = rs.plusarg_real("pulse_min_ps=%f", 500.0 * rs.fast_period_ns) / 1000.0;
 
   // Times are whole femtoseconds held as real nanoseconds, so widths compare
   // to within one femtosecond.
@@ -46,7 +50,7 @@ module rate_switch_pulse_tb;
         low_min = width;
         low_min_at = $realtime;
       end
-      if (width < PULSE_MIN_NS - RESOLUTION_NS) begin
+      if (width < pulse_min_ns - RESOLUTION_NS) begin
         narrow++;
         if (narrow <= 10)
           $display("ERROR %s pulse of %0.3f ps at the mux output ending at %0.3f ns",
@@ -77,6 +81,8 @@ module rate_switch_pulse_tb;
     $display("");
     $display("rate-switch report");
     $display("cycles %0d, limit %0d", rs.bench.cyc, rs.CYCLE_LIMIT);
+    $display("tx64_clk period %0.3f ps, tx32_clk period %0.3f ps, narrowest pulse allowed %0.3f ps",
+             1000.0 * rs.fast_period_ns, 1000.0 * rs.SLOW_PERIOD_NS, 1000.0 * pulse_min_ns);
 
     // switches
     $display("switch  direction  request_ns  ack_ns     old_pll_stop_ns  longest_phase_ns  new_pll_phase_ns");
@@ -93,9 +99,9 @@ module rate_switch_pulse_tb;
     // clock pulses
     $display("mux output: %0d edges, narrowest high %0.3f ps at %0.3f ns, narrowest low %0.3f ps at %0.3f ns",
              edges, 1000.0 * high_min, high_min_at, 1000.0 * low_min, low_min_at);
-    $display("pulses under %0.0f ps: %0d", 1000.0 * PULSE_MIN_NS, narrow);
+    $display("pulses under %g ps: %0d", 1000.0 * pulse_min_ns, narrow);
     $display("shortest time between changes of one core output bit %0.3f ns (%0d under %0.3f ns)",
-             rs.period_min, rs.short_periods, rs.FAST_PERIOD_NS - rs.OUTPUT_SPREAD_NS);
+             rs.period_min, rs.short_periods, rs.fast_period_ns - rs.OUTPUT_SPREAD_NS);
 
     // streams
     $display("stream  source  key  class  expected  delivered  doubled  lost  out_of_order");
@@ -128,7 +134,7 @@ module rate_switch_pulse_tb;
     if (rs.switches_done != rs.SWITCHES) verdict = {verdict, $sformatf(", %0d switches done", rs.switches_done)};
     if (rs.bench.cyc >= rs.CYCLE_LIMIT) verdict = {verdict, ", over the cycle limit"};
     if (edges < 1000) verdict = {verdict, $sformatf(", %0d mux output edges", edges)};
-    if (narrow != 0) verdict = {verdict, $sformatf(", %0d pulses under %0.0f ps", narrow, 1000.0 * PULSE_MIN_NS)};
+    if (narrow != 0) verdict = {verdict, $sformatf(", %0d pulses under %g ps", narrow, 1000.0 * pulse_min_ns)};
     if (rs.short_periods != 0) verdict = {verdict, $sformatf(", %0d short output periods", rs.short_periods)};
     if (stream_faults != 0) verdict = {verdict, $sformatf(", %0d streams with lost, doubled or reordered TLPs",
                                                           stream_faults)};

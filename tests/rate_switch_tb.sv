@@ -6,8 +6,18 @@ module rate_switch_tb;
 
   localparam int SWITCHES = 10;
   localparam int CYCLE_LIMIT = 20000;
-  localparam real FAST_PERIOD_NS = 1.0;
   localparam real SLOW_PERIOD_NS = 2.0;
+
+  // Take the tx64_clk period from +period_ns, as the bench's own generator
+  // does (0.909 for the 1.1 GHz grade). It is read in the declaration,
+  // because the PLL model below needs it at time zero.
+  real fast_period_ns = plusarg_real("period_ns=%f", 1.0);
+
+  function automatic real plusarg_real(string format, real default_value);
+    real value;
+    if (!$value$plusargs(format, value)) value = default_value;
+    return value;
+  endfunction
 
   // Two changes of one output bit a cycle apart differ by its rising and
   // falling clock-to-output delays in a netlist run, so allow 50 ps for that.
@@ -39,10 +49,10 @@ module rate_switch_tb;
     wait (bench.pll64_run);
     #(phase64_ns);
     while (1) begin
-      #(FAST_PERIOD_NS / 2.0);
+      #(fast_period_ns / 2.0);
       if (!bench.pll64_run) break;
       pll64_clk = 1'b1;
-      #(FAST_PERIOD_NS / 2.0);
+      #(fast_period_ns / 2.0);
       pll64_clk = 1'b0;
     end
   end
@@ -133,7 +143,7 @@ module rate_switch_tb;
         if (watched[b] !== watched_last[b]) begin
           if (bit_change[b] >= 0.0) begin
             if ($realtime - bit_change[b] < period_min) period_min = $realtime - bit_change[b];
-            if ($realtime - bit_change[b] < FAST_PERIOD_NS - OUTPUT_SPREAD_NS) begin
+            if ($realtime - bit_change[b] < fast_period_ns - OUTPUT_SPREAD_NS) begin
               short_periods++;
               if (short_periods <= 10)
                 $display("ERROR core output bit %0d changed %0.3f ns after its last change, at %0.3f ns",
@@ -245,11 +255,11 @@ module rate_switch_tb;
       switch_to64[n] = to64;
       restart_phase_ns[n] = -1.0;
       if (to64 && !bench.pll64_run) begin
-        phase64_ns = real'($dist_uniform(phase_seed, 0, 999)) / 1000.0;
+        phase64_ns = real'($dist_uniform(phase_seed, 0, int'(1000.0 * fast_period_ns) - 1)) / 1000.0;
         restart_phase_ns[n] = phase64_ns;
         bench.pll64_run = 1'b1;
       end else if (!to64 && !bench.pll32_run) begin
-        phase32_ns = real'($dist_uniform(phase_seed, 0, 1999)) / 1000.0;
+        phase32_ns = real'($dist_uniform(phase_seed, 0, int'(1000.0 * SLOW_PERIOD_NS) - 1)) / 1000.0;
         restart_phase_ns[n] = phase32_ns;
         bench.pll32_run = 1'b1;
       end
