@@ -7,6 +7,12 @@ RATE_SWITCH_BENCH = tests/rate_switch_pulse_tb.sv tests/rate_switch_tb.sv tb/txs
 RATE_SWITCH_NETLIST = $(SIMCHECKS)/rate_switch_netlist.v
 RATE_SWITCH_NAMES = $(SIMCHECKS)/rate_switch_netlist_names.sv
 
+# The fast speed grade runs tx64_clk at 1.1 GHz, and its narrowest pulse
+# allowed is half that period. tx32_clk stays at 500 MHz.
+RATE_SWITCH_FAST_PERIOD_NS = 0.909
+RATE_SWITCH_FAST_PULSE_PS = 454.5
+RATE_SWITCH_FAST_OPTIONS = +period_ns=$(RATE_SWITCH_FAST_PERIOD_NS) +pulse_min_ps=$(RATE_SWITCH_FAST_PULSE_PS)
+
 # corners of the netlist runs, and the side of the SDF triplets each takes
 corner_ss = SS
 corner_ff = FF
@@ -14,29 +20,41 @@ sdf_side_ss = max
 sdf_side_ff = min
 
 .PHONY: rate-switch rate-switch-rtl rate-switch-ss rate-switch-ff rate-switch-stages rate-switch-sweep
+.PHONY: rate-switch-fast rate-switch-fast-rtl rate-switch-fast-ss rate-switch-fast-ff
 
-# Run on the RTL and on the final netlist at SS and FF, then give one line a
-# run. The runs go on after a failure, and a run that leaves no verdict
-# failed.
-rate-switch:
+# Run each of a list of runs, then give one line a run. The runs go on after
+# a failure, and a run that leaves no verdict failed.
+# $(call rate_switch_summary,TITLE,RUNS)
+define rate_switch_summary
 	@mkdir -p $(SIMCHECKS)
-	@rm -f $(foreach run,$(RATE_SWITCH_RUNS),$(SIMCHECKS)/rate_switch_$(run).verdict)
-	-@$(MAKE) --no-print-directory -k $(addprefix rate-switch-,$(RATE_SWITCH_RUNS))
-	@echo "rate-switch:"
+	@rm -f $(foreach run,$(2),$(SIMCHECKS)/rate_switch_$(run).verdict)
+	-@$(MAKE) --no-print-directory -k $(addprefix rate-switch-,$(subst _,-,$(2)))
+	@echo "$(1):"
 	@failed=0; \
-	for run in $(RATE_SWITCH_RUNS); do \
+	for run in $(2); do \
+		label=$$(echo $$run | tr _ -); \
 		verdict=$(SIMCHECKS)/rate_switch_$$run.verdict; \
-		test -s $$verdict || echo "  $$run: FAIL (did not run)" > $$verdict; \
+		test -s $$verdict || echo "  $$label: FAIL (did not run)" > $$verdict; \
 		cat $$verdict; \
-		grep -q "^  $$run: PASS" $$verdict || failed=1; \
+		grep -q "^  $$label: PASS" $$verdict || failed=1; \
 	done; \
 	exit $$failed
+endef
+
+# Run on the RTL and on the final netlist at SS and FF
+rate-switch:
+	$(call rate_switch_summary,rate-switch,$(RATE_SWITCH_RUNS))
+
+# The same runs with tx64_clk at the fast grade's period
+rate-switch-fast:
+	$(call rate_switch_summary,rate-switch-fast (tx64_clk $(RATE_SWITCH_FAST_PERIOD_NS) ns and pulses of at least $(RATE_SWITCH_FAST_PULSE_PS) ps),$(addprefix fast_,$(RATE_SWITCH_RUNS)))
 
 # Run the bench and write the verdict line, with the test's figures and the
-# run time. It passes on a zero exit and RATE_SWITCH PASS.
+# run time. It passes on a zero exit and RATE_SWITCH PASS. A run of the fast
+# grade is named fast_RUN in its files and fast-RUN in its lines.
 # $(call rate_switch_run,RUN,OPTIONS)
 define rate_switch_run
-	@echo "rate-switch-$(1): $$(wc -l < $(SIMCHECKS)/rate_switch_$(1).f) files"
+	@echo "rate-switch-$(subst _,-,$(1)): $$(wc -l < $(SIMCHECKS)/rate_switch_$(1).f) files"
 	@start=$$(date +%s); \
 	{ timeout $(SIMCHECK_TIMEOUT) $(SIM) -f $(SIMCHECKS)/rate_switch_$(1).f --top $(RATE_SWITCH_TOP) +test=switch_ten $(2) 2>&1; \
 		echo $$? > $(SIMCHECKS)/rate_switch_$(1).status; } | tee $(SIMCHECKS)/rate_switch_$(1).log; \
@@ -48,7 +66,7 @@ define rate_switch_run
 	elif test "$$status" != 0; then \
 		line="$$(echo "$$line" | sed 's/^PASS:/FAIL:/'), exit $$status"; \
 	fi; \
-	echo "  $(1): $$line, $$seconds s" > $(SIMCHECKS)/rate_switch_$(1).verdict
+	echo "  $(subst _,-,$(1)): $$line, $$seconds s" > $(SIMCHECKS)/rate_switch_$(1).verdict
 endef
 
 # Count the timing check violations of a netlist run into its verdict. The
@@ -73,27 +91,45 @@ define rate_switch_timing
 		outside=unknown; \
 		note="no timing check report"; \
 	fi; \
-	echo "rate-switch-$(1): $$note"; \
+	echo "rate-switch-$(subst _,-,$(1)): $$note"; \
 	sed -i "s/\$$/, $$note/" $$verdict; \
-	test "$$outside" = 0 || sed -i 's/^\(  $(1)\): PASS:/\1: FAIL:/' $$verdict
+	test "$$outside" = 0 || sed -i 's/^\(  $(subst _,-,$(1))\): PASS:/\1: FAIL:/' $$verdict
+endef
+
+# Run on the RTL.
+# $(call rate_switch_rtl,RUN,OPTIONS)
+define rate_switch_rtl
+	@mkdir -p $(SIMCHECKS)
+	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@printf '%s\n' $(RATE_SWITCH_BENCH) $(RTL) $(MACRO_MODELS) $(CELL_MODELS) > $(SIMCHECKS)/rate_switch_$(1).f
+	$(call rate_switch_run,$(1),$(2))
+	@cat $(SIMCHECKS)/rate_switch_$(1).verdict
+	@grep -q '^  $(subst _,-,$(1)): PASS' $(SIMCHECKS)/rate_switch_$(1).verdict
+endef
+
+# Run on the final netlist with the delays of one corner.
+# $(call rate_switch_netlist,RUN,CORNER,OPTIONS)
+define rate_switch_netlist
+	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
+	@printf '%s\n' $(RATE_SWITCH_NAMES) $(RATE_SWITCH_BENCH) $(RATE_SWITCH_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) > $(SIMCHECKS)/rate_switch_$(1).f
+	@rm -f $(SIMCHECKS)/rate_switch_$(1)_timing.txt
+	$(call rate_switch_run,$(1),$(call SIM_SDF,$(sdf_side_$(2)),$(RATE_SWITCH_DUT),$(SIMCHECKS)/$(TOP)_$(2).sdf) $(call SIM_TIMING_REPORT,$(SIMCHECKS)/rate_switch_$(1)_timing.txt) $(3))
+	$(call rate_switch_timing,$(1))
+	@cat $(SIMCHECKS)/rate_switch_$(1).verdict
+	@grep -q '^  $(subst _,-,$(1)): PASS' $(SIMCHECKS)/rate_switch_$(1).verdict
 endef
 
 rate-switch-rtl:
-	@mkdir -p $(SIMCHECKS)
-	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
-	@printf '%s\n' $(RATE_SWITCH_BENCH) $(RTL) $(MACRO_MODELS) $(CELL_MODELS) > $(SIMCHECKS)/rate_switch_rtl.f
-	$(call rate_switch_run,rtl,)
-	@cat $(SIMCHECKS)/rate_switch_rtl.verdict
-	@grep -q '^  rtl: PASS' $(SIMCHECKS)/rate_switch_rtl.verdict
+	$(call rate_switch_rtl,rtl,)
 
 rate-switch-ss rate-switch-ff: rate-switch-%: $(RATE_SWITCH_NAMES) $(RATE_SWITCH_NETLIST) $(SIMCHECKS)/$(TOP)_%.sdf
-	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(CELL_MODEL_DIR)"; exit 1; }
-	@printf '%s\n' $(RATE_SWITCH_NAMES) $(RATE_SWITCH_BENCH) $(RATE_SWITCH_NETLIST) $(MACRO_MODELS) $(CELL_MODELS) > $(SIMCHECKS)/rate_switch_$*.f
-	@rm -f $(SIMCHECKS)/rate_switch_$*_timing.txt
-	$(call rate_switch_run,$*,$(call SIM_SDF,$(sdf_side_$*),$(RATE_SWITCH_DUT),$(SIMCHECKS)/$(TOP)_$*.sdf) $(call SIM_TIMING_REPORT,$(SIMCHECKS)/rate_switch_$*_timing.txt))
-	$(call rate_switch_timing,$*)
-	@cat $(SIMCHECKS)/rate_switch_$*.verdict
-	@grep -q '^  $*: PASS' $(SIMCHECKS)/rate_switch_$*.verdict
+	$(call rate_switch_netlist,$*,$*,)
+
+rate-switch-fast-rtl:
+	$(call rate_switch_rtl,fast_rtl,$(RATE_SWITCH_FAST_OPTIONS))
+
+rate-switch-fast-ss rate-switch-fast-ff: rate-switch-fast-%: $(RATE_SWITCH_NAMES) $(RATE_SWITCH_NETLIST) $(SIMCHECKS)/$(TOP)_%.sdf
+	$(call rate_switch_netlist,fast_$*,$*,$(RATE_SWITCH_FAST_OPTIONS))
 
 # copy the final netlist with the cells renamed to their RVT twins
 $(RATE_SWITCH_NETLIST): CHECK_NETLIST = $(BUILD)/final/$(TOP).v
