@@ -135,7 +135,7 @@ include scripts/rate_switch.mk
 # fails at the end if any failed.
 signoff: final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) -k check-clock-tree check-slvt check-routed check-spares-routed scan-flush reset-x rate-switch apb-handshake hold-buffers handoff \
+	$(MAKE) -k check-clock-tree check-slvt check-routed check-spares-routed scan-flush reset-x rate-switch rate-switch-fast apb-handshake hold-buffers handoff \
 		CHECK_NETLIST=$(BUILD)/final/$(TOP).v; echo $$? > $(BUILD)/checks.status
 	@failed=0; \
 	for part in signoff checks; do \
