@@ -91,7 +91,16 @@ set ::clock_tree_built 1
 read_spef $spef_file
 read_sdc $sdc_file
 read_spef $spef_file
-puts "Timing $mode at $corner from $sdc_file"
+
+# Check that tx64_clk runs at the grade's period
+# The constraints fall back to 1000 ps without TXS_TX64_PERIOD, so a view of
+# the fast grade could otherwise come out at the 1.0 GHz period unnoticed.
+set period [env_required TXS_TX64_PERIOD]
+set clock_period [get_property [get_clocks tx64_clk] period]
+if {abs($clock_period - $period) > 0.001} {
+  error "tx64_clk has a period of $clock_period ps in $sdc_file, not the $period ps of TXS_TX64_PERIOD"
+}
+puts "Timing $mode at $corner from $sdc_file, tx64_clk at [format %.3f $clock_period] ps"
 
 if {$view eq "sdc"} {
   write_sdc -digits 3 $view_file

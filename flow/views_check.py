@@ -168,10 +168,13 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True, help="modes with Liberty views")
     parser.add_argument("--corners", nargs="+", required=True, help="corners, slowest first")
     parser.add_argument("--sdc-modes", nargs="+", required=True)
+    parser.add_argument("--grade", nargs=2, action="append", required=True, metavar=("NAME", "PERIOD"),
+                        help="speed grade and its tx64_clk period in ps; the first one's SDC views carry no grade in their names")
     parser.add_argument("--only", choices=["gds", "lef", "liberty", "files"], action="append")
     args = parser.parse_args()
     views = Path(args.views)
     top = args.top
+    args.grades = [(name, float(period)) for name, period in args.grade]
     parts = set(args.only or ["gds", "lef", "liberty", "files"])
 
     header = views_layout.read_def_header(args.def_file)
@@ -396,13 +399,79 @@ def check_liberty(views, top, header, args):
     table("Clock insertion delay, min / max rise at the first slew index (ps)", ["mode", "clock"] + args.corners, rows)
 
 
+# SDC
+
+def sdc_statements(path):
+    """The statements of a written SDC, comments dropped and continuations joined."""
+    text = path.read_text() if path.is_file() else ""
+    text = re.sub(r"\\\n\s*", " ", text)
+    return [line.strip() for line in text.splitlines() if line.strip() and not line.lstrip().startswith("#")]
+
+
+def clock_periods(statements, clock):
+    periods = []
+    for line in statements:
+        if line.startswith("create_clock") and re.search(rf"-name\s+{re.escape(clock)}(\s|$)", line):
+            period = re.search(r"-period\s+([0-9.]+)", line)
+            periods.append(float(period.group(1)) if period else None)
+    return periods
+
+
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?(?:[eE][-+]?\d+)?")
+
+
+def grade_differences(base, other, step):
+    """Statements of two grades' views that differ, or a reason they differ otherwise.
+
+    Every number that differs must differ by exactly the step between the two
+    periods, and nothing but numbers may differ."""
+    if len(base) != len(other):
+        return None, f"{len(base)} against {len(other)} statements"
+    changed = []
+    for number, (line, twin) in enumerate(zip(base, other), 1):
+        if line == twin:
+            continue
+        if NUMBER.sub("#", line) != NUMBER.sub("#", twin):
+            return None, f"statement {number} differs in more than its numbers: {twin[:120]}"
+        pairs = [(float(a), float(b)) for a, b in zip(NUMBER.findall(line), NUMBER.findall(twin)) if a != b]
+        wrong = [(a, b) for a, b in pairs if abs(a - b - step) > 0.0005]
+        if wrong:
+            return None, f"statement {number} has {wrong[0][1]:g} for {wrong[0][0]:g}, not {step:g} ps less: {twin[:120]}"
+        changed.append(line.split()[0])
+    return changed, ""
+
+
 def check_files(views, top, args):
+    base_period = args.grades[0][1]
     for mode in args.sdc_modes:
-        path = views / f"{top}_{mode}.sdc"
-        text = path.read_text() if path.is_file() else ""
-        sourced = re.findall(r"^\s*source\b", text, re.M)
-        result(f"sdc_{mode}", "create_clock" in text and not sourced,
-               f"{path.name}: {text.count('create_clock')} clocks, {len(sourced)} source lines")
+        base_statements = None
+        for index, (grade, period) in enumerate(args.grades):
+            stem = f"{top}_{mode}" if index == 0 else f"{top}_{grade}_{mode}"
+            path = views / f"{stem}.sdc"
+            statements = sdc_statements(path)
+            clocks = sum(line.startswith("create_clock") for line in statements)
+            sourced = sum(bool(re.match(r"source\b", line)) for line in statements)
+            periods = clock_periods(statements, "tx64_clk")
+            result(stem.replace(f"{top}_", "sdc_", 1),
+                   clocks > 0 and not sourced and len(periods) == 1 and periods[0] is not None and abs(periods[0] - period) < 0.0005,
+                   f"{path.name}: {clocks} clocks, {sourced} source lines, "
+                   f"tx64_clk period {periods} ps for the {grade} grade's {period:g} ps")
+            if index == 0:
+                base_statements = statements
+                continue
+
+            # The grades differ in the period and in the bounds that follow it
+            changed, reason = grade_differences(base_statements, statements, base_period - period)
+            ok = changed is not None and "create_clock" in changed and bool(base_statements)
+            if changed is not None and not changed:
+                reason = f"{path.name} is {top}_{mode}.sdc over again, period and all"
+            elif changed is not None and "create_clock" not in changed:
+                reason = f"{path.name} has the create_clock lines of {top}_{mode}.sdc"
+            counts = Counter(changed or [])
+            result(stem.replace(f"{top}_", "sdc_grades_", 1), ok,
+                   reason or f"{path.name} against {top}_{mode}.sdc: {len(changed)} of {len(statements)} statements differ, "
+                   f"each number by {base_period - period:g} ps ({', '.join(f'{count} {name}' for name, count in sorted(counts.items()))})")
+
     logical = views / f"{top}.v"
     physical = views / f"{top}_physical.v"
     for path, want_physical in ((logical, False), (physical, True)):

@@ -63,6 +63,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--raw-lef", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--grades", nargs=2, required=True, metavar=("STANDARD", "FAST"),
+                        help="the grade whose views carry no grade in their names, and a faster one")
     parser.add_argument("check", nargs=argparse.REMAINDER, help="the check's command line, after --")
     args = parser.parse_args()
     check = [word for word in args.check if word != "--"]
@@ -102,6 +104,24 @@ def main():
     (folder / f"{top}_r64_ff.lib").write_text(slow.replace(f"library ({top}_r64_ss)", f"library ({top}_r64_ff)", 1))
     caught.append(expect_failure("fast model with slow delays", check + ["--views", str(folder), "--def", args.def_file, "--only", "liberty"],
                                  ["liberty_corners_r64_tx64_clk"]))
+
+    # Give the fast grade the 1.0 GHz grade's constraints
+    fast = args.grades[1]
+    folder = views_copy(views, work / "fast_at_standard_period", {f"{top}_{fast}_r64.sdc"})
+    shutil.copyfile(views / f"{top}_r64.sdc", folder / f"{top}_{fast}_r64.sdc")
+    caught.append(expect_failure("fast constraints at the 1.0 GHz period", check + ["--views", str(folder), "--def", args.def_file, "--only", "files"],
+                                 [f"sdc_{fast}_r64", f"sdc_grades_{fast}_r64"]))
+
+    # Move one input budget of the fast grade by a picosecond
+    folder = views_copy(views, work / "fast_other_budget", {f"{top}_{fast}_r64.sdc"})
+    text = (views / f"{top}_{fast}_r64.sdc").read_text()
+    budget = re.search(r"^(set_input_delay )([0-9.]+)( .*)$", text, re.M)
+    if budget is None:
+        sys.exit(f"Error: {top}_{fast}_r64.sdc has no set_input_delay line to move")
+    moved_budget = f"{budget.group(1)}{float(budget.group(2)) + 1:.3f}{budget.group(3)}"
+    (folder / f"{top}_{fast}_r64.sdc").write_text(text.replace(budget.group(0), moved_budget, 1))
+    caught.append(expect_failure("fast constraints with another input budget", check + ["--views", str(folder), "--def", args.def_file, "--only", "files"],
+                                 [f"sdc_grades_{fast}_r64"]))
 
     # Draw a wire of the block on a reserved track
     settings = json.loads(Path(args.settings).read_text())
