@@ -29,17 +29,26 @@ foreach inst [$block getInsts] {
 }
 
 # Find the net that starts each chain, behind its port buffer
+# Timing repair may have rebuffered the port with a pair of inverters, so
+# the walk passes inverters too and takes the chain's start only where an
+# even number of them lies behind the port.
 proc chain_start {index} {
   set net [[$::block findBTerm "scan_in\[$index\]"] getNet]
+  set inverted 0
   for {set depth 0} {$depth < 8} {incr depth} {
     set next ""
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI" && !$inverted} {
         return $net
       }
-      if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} $master]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
+        set step [string match INV* $master]
       }
+    }
+    if {$next ne "" && $step} {
+      set inverted [expr {!$inverted}]
     }
     if {$next eq "" || $next eq "NULL"} {
       break
