@@ -36,6 +36,8 @@ module completer
   logic         accept;
   logic [7:0]   free_count;
   logic [7:0]   free_count_next;
+  logic [7:0]   free_count_keep;
+  logic [7:0]   free_count_take;
   logic         release_entry;
 
   logic         in_valid;
@@ -97,9 +99,13 @@ module completer
   assign unused_scan_en = scan_en;
 
   // receive port: ready falls while fewer than four entries are free
+  // The count and ready are formed for both outcomes of accept, which
+  // ll_rx_valid decides late in the cycle, and accept only selects one.
   assign rx_ready_int = rx_ready_q & ~port_hold;
   assign accept = rx_valid & rx_ready_int;
-  assign free_count_next = free_count - 8'(accept) + 8'(release_entry);
+  assign free_count_keep = free_count + 8'(release_entry);
+  assign free_count_take = free_count_keep - 8'd1;
+  assign free_count_next = accept ? free_count_take : free_count_keep;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,7 +113,7 @@ module completer
       free_count <= 8'd128;
       in_valid <= 1'b0;
     end else begin
-      rx_ready_q <= free_count_next >= 8'd4;
+      rx_ready_q <= accept ? free_count_take >= 8'd4 : free_count_keep >= 8'd4;
       free_count <= free_count_next;
       in_valid <= accept;
     end
