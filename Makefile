@@ -30,7 +30,7 @@ $(BUILD)/stamps/$(1).sha256: FORCE
 endef
 
 # synthesis
-$(eval $(call stamp,synth,design.json $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS)))
+$(eval $(call stamp,synth,design.json $(RTL) $(CONSTRAINTS) tools/synth.tcl tools/tools.mk,$(TOOL_VERSIONS) TXS_TX64_PERIOD=$(TXS_TX64_PERIOD)))
 
 synth: $(BUILD)/synth/$(TOP).v
 

@@ -14,5 +14,9 @@ endif
 export TXS_SDC ?= constraints/r64.sdc
 export TXS_THREADS ?= 4
 
+# The layout is built for the fast grade, tx64_clk at 909 ps, and signed off
+# at both grades. The constraints read the period from here.
+export TXS_TX64_PERIOD ?= 909
+
 # Floorplan and placement targets
 export TXS_PLACE_DENSITY ?= 0.55
