@@ -294,7 +294,7 @@ repair_design_constants
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 write_db [file join $out_dir $design_top.prehold.odb]
 repair_hold_counted cts $hold_margin [file join $out_dir hold_census.rpt] {
-  hold_delay_at_branches $hold_margin 30 6
+  hold_delay_at_branches $hold_margin 30 8
   pnr_repair_hold $hold_margin
 }
 detailed_placement

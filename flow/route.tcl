@@ -46,7 +46,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # power, and the hold repair that follows sees the smaller cells.
 repair_timing -recover_power 100 -setup_margin $setup_margin
 repair_hold_counted global_route $hold_margin [file join $out_dir hold_census.rpt] {
-  hold_delay_at_branches $hold_margin 30 6
+  hold_delay_at_branches $hold_margin 30 8
   pnr_repair_hold $hold_margin
 }
 detailed_placement

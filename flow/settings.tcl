@@ -355,15 +355,19 @@ proc apply_timing_settings {} {
 }
 
 # Repair margins, in ps
-# Setup repair aims past the clock, because sign-off's r64 setup must stay
-# at least 20 ps. The hold margin on placement and global routes is 10 ps on
-# top of the 8 ps hold uncertainty. On routed wires it is 14 ps, because
-# sign-off read the worst port hold paths at FF up to 10 ps worse than the
-# flow's last report.
+# Setup repair aims past the clock: the layout is built for the fast grade,
+# whose sign-off needs r64 setup at SS of at least 0, and the 1.0 GHz grade
+# then has the 91 ps of the shorter period on top. The hold margin on
+# placement and global routes is 10 ps on top of the 8 ps hold uncertainty.
+# On routed wires it is 10 ps: on release 1.5's layout the flow read hold at
+# FF at most 9.0 ps better than sign-off over the 33 ends of sign-off's hold
+# reports (make hold-correlation), now that each stage reads the port
+# budgets on its own wires. The 14 ps of earlier releases covered a gap at
+# the ports that those budgets have since closed.
 set setup_margin 20
 set routed_setup_margin 15
 set hold_margin 10
-set routed_hold_margin 14
+set routed_hold_margin 10
 
 # Cells the optimizer must not pick
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN* ICG* SDFL*}
@@ -488,9 +492,13 @@ proc read_extracted_parasitics {spef} {
 # input of the hold path whose own setup slack covers it. A delay cell takes
 # about three times as long at SS as at FF, so an end that misses hold by d
 # at FF is moved when its setup slack is under 3d plus the guard. Each round
-# adds one delay cell to each such end, and the hold repair after it mends
-# the rest.
+# gives each such end one step more delay: the delay cell that an earlier
+# round put on its path takes the next size up, and only a path whose cell
+# is already the largest gets a new one. At the fast grade the script-load
+# ports needed about 50 ps at FF, which four HB1 cells in a row gave where
+# one HB4 and one HB1 give it now. The hold repair after it mends the rest.
 set branch_delay_cell HB1xp67_ASAP7_75t_R
+set branch_delay_sizes {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set branch_delay_ratio 3.0
 
 proc worst_setup_slack {pin to} {
@@ -511,6 +519,30 @@ proc worst_setup_slack {pin to} {
   return $worst
 }
 
+# Size up the first branch delay cell on a hold path, where its input's
+# setup slack covers the need, and tell whether it was done
+proc hold_branch_upsize {points need} {
+  foreach point $points {
+    set pin [get_property $point pin]
+    set name [get_full_name $pin]
+    if {![regexp {^(hold_branch[0-9]+)/A$} $name -> inst_name]} {
+      continue
+    }
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set step [lsearch -exact $::branch_delay_sizes [[$inst getMaster] getName]]
+    if {$step < 0 || $step == [llength $::branch_delay_sizes] - 1} {
+      return 0
+    }
+    set branch_setup [worst_setup_slack $pin 0]
+    if {$branch_setup ne "" && $branch_setup < $need} {
+      return 0
+    }
+    replace_cell $inst_name [lindex $::branch_delay_sizes [expr {$step + 1}]]
+    return 1
+  }
+  return 0
+}
+
 proc hold_delay_at_branches {margin setup_guard rounds} {
   set added 0
   for {set round 0} {$round < $rounds} {incr round} {
@@ -525,6 +557,7 @@ proc hold_delay_at_branches {margin setup_guard rounds} {
       }
     }
     set moved 0
+    set resized 0
     dict for {end path} $ends {
       set end_pin [get_property $path endpoint]
       set need [expr {$::branch_delay_ratio * ($margin - [get_property $path slack]) + $setup_guard}]
@@ -533,6 +566,10 @@ proc hold_delay_at_branches {margin setup_guard rounds} {
         continue
       }
       set points [get_property $path points]
+      if {[hold_branch_upsize $points $need]} {
+        incr resized
+        continue
+      }
       for {set index [expr {[llength $points] - 2}]} {$index > 0} {incr index -1} {
         set pin [get_property [lindex $points $index] pin]
         if {[get_property $pin direction] ne "input"} {
@@ -558,9 +595,9 @@ proc hold_delay_at_branches {margin setup_guard rounds} {
         break
       }
     }
-    puts "Hold delay off setup-critical branches, round [expr {$round + 1}]: [dict size $ends] ends under $margin ps, $moved delay cells added"
+    puts "Hold delay off setup-critical branches, round [expr {$round + 1}]: [dict size $ends] ends under $margin ps, $moved delay cells added, $resized sized up"
     incr added $moved
-    if {$moved == 0} {
+    if {$moved == 0 && $resized == 0} {
       break
     }
   }
