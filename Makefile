@@ -148,6 +148,7 @@ signoff: final
 include scripts/handoff.mk
 include scripts/hold_buffers.mk
 include scripts/timing_classes.mk
+include scripts/ir_grid.mk
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/eco $(BUILD)/final $(BUILD)/equiv $(BUILD)/signoff $(BUILD)/handoff $(BUILD)/views
