@@ -1313,8 +1313,19 @@ arrays add under 0.2 mV to either.
 
 Core straps are cut 3 um to each side of a macro but not above or below it,
 so they reach the rows that start 2 um past its upper and lower edges. A row
-that ends beside a macro is fed from one side only and can reach 5.4 um from
-its nearest M5 strap.
+that ends beside a macro would then be fed along its rails alone from the
+first strap past the halo, up to 5.4 um away. The M1 and M2 rails take
+28 ohm/um together, so a strong clock buffer on the first sites of such a
+row dropped about 10 mV on that stub alone (release 1.5, 13.3 mV on VDD
+and 15.7 mV on VSS at ``clkbuf_leaf_1__016777_`` by OpenROAD's solver).
+Every rail end farther than 1 um from a strap of its net therefore gets a
+pair of core straps 0.3 um inside the row end, with the via stacks of the
+core straps down to the rails and up to the M6 rows of its net. The floorplan has 11 such
+pairs: beside the script store, the calendar, the pattern store and the
+completion table, and on both sides of the 512-bit channel. With them the
+same buffer reads 4.6 and 5.4 mV, and the worst cell of release 1.5's
+layout is the register file ``u_calendar.u_hdr_hi.u_mem`` at 1.77% on VDD
+and 1.74% on VSS, by the same solver with the straps added to that layout.
 
 Measured drop
 ~~~~~~~~~~~~~

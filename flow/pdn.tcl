@@ -106,3 +106,215 @@ foreach inst [concat $calendar_lists $completion_table] {
 }
 
 pdngen
+
+# Straps at the row ends beside the macros
+# pdngen cuts the core straps over a macro and its halo, so a row that ends
+# beside a macro is fed along its rails alone from the first strap past the
+# halo, up to 5.4 um away. The M1 and M2 rails take 28 ohm/um together, and a
+# strong clock buffer on the first sites then dropped 10 mV on its own stub.
+# Each rail end farther than row_end_reach from a strap of its net gets a
+# core strap of that net on the first sites, with the via stacks of the core
+# straps down to the rails and up to every M6 row of its net that crosses it.
+set row_end_reach 1.0
+set row_end_inset 0.3
+
+proc power_shapes {net_name} {
+  set shapes {}
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach sbox [$swire getWires] {
+      lappend shapes $sbox
+    }
+  }
+  return $shapes
+}
+
+# Collect the rails, the M5 straps, the M6 rows and one via stack of each net
+set m5_layer [$tech findLayer M5]
+set m6_layer [$tech findLayer M6]
+set core_m5_width [expr {round(0.12 * $dbu)}]
+foreach net_name {VDD VSS} {
+  set rails($net_name) {}
+  set straps($net_name) {}
+  set m6_rows($net_name) {}
+  set vias($net_name) {}
+  set fills($net_name) {}
+  foreach sbox [power_shapes $net_name] {
+    if {[$sbox isVia]} {
+      lappend vias($net_name) $sbox
+      continue
+    }
+    if {[$sbox getWireShapeType] eq "DRCFILL"} {
+      lappend fills($net_name) $sbox
+      continue
+    }
+    set layer [[$sbox getTechLayer] getName]
+    set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    if {$layer eq "M2" && [$sbox getDY] < [$sbox getDX]} {
+      lappend rails($net_name) $box
+    } elseif {$layer eq "M5" && [$sbox getDX] < [$sbox getDY]} {
+      lappend straps($net_name) $box
+    } elseif {$layer eq "M6" && [$sbox getDY] < [$sbox getDX]} {
+      lappend m6_rows($net_name) $box
+    }
+  }
+}
+
+# Find the via stack of a core strap at a rail and at an M6 row, by the
+# bottom layer of each via, with the fill that pdngen puts between two vias
+# of the stack to keep their shared layer one rectangle
+proc via_template {net_name layers} {
+  foreach strap $::straps($net_name) {
+    lassign $strap x0 y0 x1 y1
+    if {$x1 - $x0 != $::core_m5_width} {
+      continue
+    }
+    set centre [expr {($x0 + $x1) / 2}]
+    set found [dict create]
+    foreach sbox $::vias($net_name) {
+      lassign [$sbox getViaXY] x y
+      if {$x != $centre || $y < $y0 || $y > $y1} {
+        continue
+      }
+      set via [$sbox getBlockVia]
+      if {$via eq "NULL"} {
+        set via [$sbox getTechVia]
+      }
+      if {[[$via getBottomLayer] getName] in $layers} {
+        dict lappend found $y $sbox
+      }
+    }
+    dict for {y stack} $found {
+      if {[llength $stack] == [llength $layers]} {
+        set patches {}
+        foreach sbox $::fills($net_name) {
+          if {[$sbox xMin] + [$sbox xMax] == 2 * $centre && [$sbox yMin] + [$sbox yMax] == 2 * $y} {
+            lappend patches [list [$sbox getTechLayer] [expr {[$sbox xMin] - $centre}] [expr {[$sbox yMin] - $y}] \
+              [expr {[$sbox xMax] - $centre}] [expr {[$sbox yMax] - $y}]]
+          }
+        }
+        return [list $centre $y $stack $patches]
+      }
+    }
+  }
+  error "no via stack of [join $layers /] on a core strap of $net_name"
+}
+
+# Find the rail ends out of reach of their own strap
+set reach [expr {round($row_end_reach * $dbu)}]
+set ends [dict create]
+foreach net_name {VDD VSS} {
+  foreach rail $rails($net_name) {
+    lassign $rail x0 y0 x1 y1
+    set y [expr {($y0 + $y1) / 2}]
+    foreach {end side} [list $x0 1 $x1 -1] {
+      set nearest ""
+      foreach strap $straps($net_name) {
+        lassign $strap sx0 sy0 sx1 sy1
+        if {$sy0 > $y || $sy1 < $y || $sx1 < $x0 || $sx0 > $x1} {
+          continue
+        }
+        set distance [expr {$side > 0 ? $sx0 - $end : $end - $sx1}]
+        if {$distance < 0} {
+          set distance 0
+        }
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+      if {$nearest eq "" || $nearest > $reach} {
+        dict lappend ends [list $net_name $end $side] $y
+      }
+    }
+  }
+}
+
+# Lay a strap of the net along each run of such ends
+# The strap goes 0.3 um inside the row end, or one strap pitch further in
+# at a time where another supply strap stands in the way.
+set inset [expr {round($row_end_inset * $dbu)}]
+set pair_pitch [expr {round(0.192 * $dbu)}]
+set strap_spacing [expr {round(0.072 * $dbu)}]
+set half_width [expr {$core_m5_width / 2}]
+set row_step [expr {round(2 * $row_height * $dbu) + 1}]
+foreach net_name {VDD VSS} {
+  set wire($net_name) [odb::dbSWire_create [$block findNet $net_name] ROUTED]
+  set rail_stack($net_name) [via_template $net_name {M2 M3 M4}]
+  set row_stack($net_name) [via_template $net_name {M5}]
+}
+
+proc strap_clear {x bottom top} {
+  foreach net_name {VDD VSS} {
+    foreach strap $::straps($net_name) {
+      lassign $strap sx0 sy0 sx1 sy1
+      if {$sx0 < $x + $::half_width + $::strap_spacing && $sx1 > $x - $::half_width - $::strap_spacing \
+        && $sy0 < $top && $sy1 > $bottom} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc add_stack {net_name template x y} {
+  lassign $template template_x template_y stack patches
+  foreach sbox $stack {
+    set via [$sbox getBlockVia]
+    odb::dbSBox_create $::wire($net_name) [expr {$via ne "NULL" ? $via : [$sbox getTechVia]}] $x $y STRIPE
+  }
+  foreach patch $patches {
+    lassign $patch layer x0 y0 x1 y1
+    odb::dbSBox_create $::wire($net_name) $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}] DRCFILL
+  }
+}
+
+set added 0
+set rail_ends 0
+dict for {key ys} $ends {
+  lassign $key net_name end side
+  set ys [lsort -integer -unique $ys]
+  incr rail_ends [llength $ys]
+  set runs {}
+  set run [list [lindex $ys 0]]
+  foreach y [lrange $ys 1 end] {
+    if {$y - [lindex $run end] > $row_step} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $y
+  }
+  lappend runs $run
+  foreach run $runs {
+    set bottom [expr {[lindex $run 0] - $half_width}]
+    set top [expr {[lindex $run end] + $half_width}]
+    set x [expr {$end + $side * ($inset + $half_width)}]
+    while {![strap_clear $x $bottom $top]} {
+      incr x [expr {$side * $pair_pitch}]
+    }
+    if {abs($x - $end) > $reach} {
+      puts "Power grid: no room for a $net_name strap within $row_end_reach um of the row end at [expr {double($end) / $dbu}] um"
+      continue
+    }
+
+    # Add the strap with its via stacks to the rails and the M6 rows
+    odb::dbSBox_create $wire($net_name) $m5_layer [expr {$x - $half_width}] $bottom \
+      [expr {$x + $half_width}] $top STRIPE
+    foreach rail $rails($net_name) {
+      lassign $rail rx0 ry0 rx1 ry1
+      set y [expr {($ry0 + $ry1) / 2}]
+      if {$y >= $bottom && $y <= $top && $rx0 <= $x - $half_width && $rx1 >= $x + $half_width} {
+        add_stack $net_name $rail_stack($net_name) $x $y
+      }
+    }
+    foreach row $m6_rows($net_name) {
+      lassign $row rx0 ry0 rx1 ry1
+      set y [expr {($ry0 + $ry1) / 2}]
+      if {$y >= $bottom && $y <= $top && $rx0 <= $x - $half_width && $rx1 >= $x + $half_width \
+        && $ry1 - $ry0 >= round(0.288 * $dbu)} {
+        add_stack $net_name $row_stack($net_name) $x $y
+      }
+    }
+    lappend straps($net_name) [list [expr {$x - $half_width}] $bottom [expr {$x + $half_width}] $top]
+    incr added
+  }
+}
+puts "Power grid: $rail_ends rail ends beyond $row_end_reach um of a strap of their net, $added straps added at row ends"
