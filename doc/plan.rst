@@ -1124,13 +1124,23 @@ less 1 um, which later legalization may take. The keep-outs are:
   crosses.
 
 The spares stay locked in place, and the function's cells are legalized
-around them. Control registers that the placer put inside the 512-bit
-channel (220) or beside the clock mux (2) cannot have a group within 20 um,
-and fall back to the common reach. The release has 124 groups, of which the
-control area holds the denser part.
+around them. The placer puts some control registers inside the 512-bit
+channel (on release 1.5, 220 of the window's ``ent_hdr`` bits) or beside the
+clock mux (2), where no group outside the keep-outs lies within 20 um. A
+second pass therefore gives those registers groups of their own, placed in
+the same way with the channel and the room above the clock root open, but
+still clear of the macro halos and 10 um from the mux and its pins. A group
+in the channel takes 1.764 um\ :sup:`2` of its rows. ``make check-spares``
+accepts a group there only if it is the one group within 20 um of some
+control register. Release 1.5 has 124 groups, of which the control area
+holds the denser part. On the placement of the netlist with ``STATUS[8]``
+in the RTL, the first pass gives 125 groups and the second 3, all in the
+channel.
 
 The spares take 218.8 um\ :sup:`2`, 1.93% of the function's 11,319
 um\ :sup:`2`, and raise the placed utilization by less than half a point.
+The check allows up to 2.2%, which leaves room for the groups of the second
+pass.
 Since no group stands within 2 um of a memory's pin edge, the routes into
 the register files keep their room.
 
@@ -1319,10 +1329,12 @@ first strap past the halo, up to 5.4 um away. The M1 and M2 rails take
 row dropped about 10 mV on that stub alone (release 1.5, 13.3 mV on VDD
 and 15.7 mV on VSS at ``clkbuf_leaf_1__016777_`` by OpenROAD's solver).
 Every rail end farther than 1 um from a strap of its net therefore gets a
-pair of core straps 0.3 um inside the row end, with the via stacks of the
-core straps down to the rails and up to the M6 rows of its net. The floorplan has 11 such
-pairs: beside the script store, the calendar, the pattern store and the
-completion table, and on both sides of the 512-bit channel. With them the
+core strap of that net 0.3 um inside the row end, or a strap pitch further
+in where another supply strap stands in the way, with the via stacks of the
+core straps down to the rails and up to the M6 rows of its net. The
+floorplan has 25 such straps: beside the script store, the calendar, the
+pattern store and the completion table, and on both sides of the 512-bit
+channel. With them the
 same buffer reads 4.6 and 5.4 mV, and the worst cell of release 1.5's
 layout is the register file ``u_calendar.u_hdr_hi.u_mem`` at 1.77% on VDD
 and 1.74% on VSS, by the same solver with the straps added to that layout.

@@ -102,7 +102,11 @@ foreach box $pattern_boxes {
   set pattern_bottom [expr {min($pattern_bottom, $y0)}]
   set pattern_top [expr {max($pattern_top, $y1)}]
 }
-lappend keepouts [list $inner_right $pattern_bottom $outer_left $pattern_top]
+set channel_box [list $inner_right $pattern_bottom $outer_left $pattern_top]
+set clock_base_keepout [grow_box $clock_box $spare_clock_clearance $spare_clock_clearance \
+  $spare_clock_clearance $spare_clock_clearance]
+set macro_keepouts [lrange $keepouts 0 end-1]
+lappend keepouts $channel_box
 foreach box $keepouts {
   puts [format "Spares: keep-out %8.2f %8.2f %8.2f %8.2f" {*}$box]
 }
@@ -293,73 +297,88 @@ proc nearest_stretch {target_x target_y} {
 # Place groups until every register has one within its reach
 # Each new group goes to the centre of the uncovered registers around the
 # register that misses its reach by most.
+# The control registers that the placer put into the channel or the clock
+# root's room have no row in their reach outside them. A second pass gives
+# them groups of their own, in the channel and beside the clock root but
+# still 10 um clear of the mux and its pins.
 set distances [lrepeat $register_count 1e9]
-set relaxed 0
+set relaxed {}
 set spare_places {}
-while {1} {
-  set worst -1
-  set worst_miss 0.0
-  set index 0
-  foreach register $registers distance $distances {
-    set miss [expr {$distance - [lindex $register 2]}]
-    if {$miss > $worst_miss} {
-      set worst $index
-      set worst_miss $miss
+set main_groups 0
+foreach pass {main control} {
+  if {$pass eq "control"} {
+    set main_groups [llength $spare_places]
+    set keepouts [concat $macro_keepouts [list $clock_base_keepout]]
+    foreach index $relaxed {
+      lset registers $index 2 [expr {$spare_control_reach - $spare_reach_margin}]
     }
-    incr index
+    set relaxed {}
   }
-  if {$worst < 0} {
-    break
-  }
-  lassign [lindex $registers $worst] worst_x worst_y worst_reach
-  set sum_x 0.0
-  set sum_y 0.0
-  set count 0
-  foreach register $registers distance $distances {
-    lassign $register x y reach
-    if {$distance > $reach && abs($x - $worst_x) + abs($y - $worst_y) <= $worst_reach} {
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-      incr count
+  while {1} {
+    set worst -1
+    set worst_miss 0.0
+    set index 0
+    foreach register $registers distance $distances {
+      set miss [expr {$distance - [lindex $register 2]}]
+      if {$miss > $worst_miss} {
+        set worst $index
+        set worst_miss $miss
+      }
+      incr index
     }
-  }
-  # Fall back to the stretch nearest the register itself where the centre's
-  # stretch lies out of its reach.
-  foreach target [list [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] [list $worst_x $worst_y]] {
-    set place [nearest_stretch {*}$target]
-    if {$place eq ""} {
-      puts stderr "Error: no row stretch left for a spare group"
-      exit 1
-    }
-    lassign $place group_x group_y orients
-    set centre_x [expr {$group_x + $group_width / 2}]
-    set centre_y [expr {$group_y + $group_height / 2}]
-    if {abs($worst_x - $centre_x) + abs($worst_y - $centre_y) <= $worst_reach} {
+    if {$worst < 0} {
       break
     }
-  }
-  set new_distances {}
-  foreach register $registers distance $distances {
-    lassign $register x y
-    lappend new_distances [expr {min($distance, abs($x - $centre_x) + abs($y - $centre_y))}]
-  }
-  # A control register with no stretch in its reach, such as one in a
-  # keep-out, falls back to the common reach.
-  if {[lindex $new_distances $worst] > $worst_reach} {
-    if {$worst_reach < $spare_reach - $spare_reach_margin} {
-      lset registers $worst 2 [expr {$spare_reach - $spare_reach_margin}]
-      incr relaxed
-      continue
+    lassign [lindex $registers $worst] worst_x worst_y worst_reach
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach register $registers distance $distances {
+      lassign $register x y reach
+      if {$distance > $reach && abs($x - $worst_x) + abs($y - $worst_y) <= $worst_reach} {
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+      }
     }
-    puts stderr [format "Error: no row stretch within %.1f um of the register at %.2f %.2f (nearest %s)" $worst_reach $worst_x $worst_y $place]
-    exit 1
-  }
-  set distances $new_distances
-  lappend spare_places $place
-  lappend group_boxes [list $group_x $group_y [expr {$group_x + $group_width}] [expr {$group_y + $group_height}]]
-  if {[llength $spare_places] > $spare_group_max} {
-    puts stderr "Error: more than $spare_group_max spare groups"
-    exit 1
+    # Fall back to the stretch nearest the register itself where the centre's
+    # stretch lies out of its reach.
+    foreach target [list [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]] [list $worst_x $worst_y]] {
+      set place [nearest_stretch {*}$target]
+      if {$place eq ""} {
+        puts stderr "Error: no row stretch left for a spare group"
+        exit 1
+      }
+      lassign $place group_x group_y orients
+      set centre_x [expr {$group_x + $group_width / 2}]
+      set centre_y [expr {$group_y + $group_height / 2}]
+      if {abs($worst_x - $centre_x) + abs($worst_y - $centre_y) <= $worst_reach} {
+        break
+      }
+    }
+    set new_distances {}
+    foreach register $registers distance $distances {
+      lassign $register x y
+      lappend new_distances [expr {min($distance, abs($x - $centre_x) + abs($y - $centre_y))}]
+    }
+    # A control register with no stretch in its reach, such as one in a
+    # keep-out, falls back to the common reach.
+    if {[lindex $new_distances $worst] > $worst_reach} {
+      if {$worst_reach < $spare_reach - $spare_reach_margin} {
+        lset registers $worst 2 [expr {$spare_reach - $spare_reach_margin}]
+        lappend relaxed $worst
+        continue
+      }
+      puts stderr [format "Error: no row stretch within %.1f um of the register at %.2f %.2f (nearest %s)" $worst_reach $worst_x $worst_y $place]
+      exit 1
+    }
+    set distances $new_distances
+    lappend spare_places $place
+    lappend group_boxes [list $group_x $group_y [expr {$group_x + $group_width}] [expr {$group_y + $group_height}]]
+    if {[llength $spare_places] > $spare_group_max} {
+      puts stderr "Error: more than $spare_group_max spare groups"
+      exit 1
+    }
   }
 }
 set control_farthest 0.0
@@ -368,8 +387,13 @@ foreach register $registers distance $distances {
     set control_farthest [expr {max($control_farthest, $distance)}]
   }
 }
-puts [format "Spares: %d groups, farthest register %.2f um from its group, farthest control register %.2f um, %d control registers at the common reach" \
-  [llength $spare_places] [tcl::mathfunc::max {*}$distances] $control_farthest $relaxed]
+puts [format "Spares: %d groups, %d of them for control registers in the channel or by the clock root, farthest register %.2f um from its group, farthest control register %.2f um, %d control registers at the common reach" \
+  [llength $spare_places] [expr {[llength $spare_places] - $main_groups}] [tcl::mathfunc::max {*}$distances] \
+  $control_farthest [llength $relaxed]]
+foreach index $relaxed {
+  lassign [lindex $registers $index] x y
+  puts [format "Spares: control register at %.2f %.2f has no row within its reach" $x $y]
+}
 
 # Find the core clock
 # The spare flops join the core clock ahead of the tree, so that the tree

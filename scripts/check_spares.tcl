@@ -10,7 +10,7 @@ if {$stage ni {placed routed}} {
   exit 1
 }
 set share_min 1.0
-set share_max 2.0
+set share_max 2.2
 set function_area_max [env_or TXS_FUNCTION_AREA_MAX 11400]
 set cell_area_max [env_or TXS_CELL_AREA_MAX 11700]
 
@@ -278,9 +278,14 @@ foreach name {tx64_clk tx32_clk scan_clk apb_clk} {
     set clock_box [list [expr {min($cx0, $x0)}] [expr {min($cy0, $y0)}] [expr {max($cx1, $x1)}] [expr {max($cy1, $y1)}]]
   }
 }
+# The channel and the clock root's room take only groups that a control
+# register needs, because no other group stands within its reach.
+set needed_areas {}
 if {$clock_box ne ""} {
   lassign $clock_box cx0 cy0 cx1 cy1
   lappend keepouts [list "clock mux" [list [expr {$cx0 - $spare_clock_clearance}] [expr {$cy0 - $spare_clock_clearance}] \
+    [expr {$cx1 + $spare_clock_clearance}] [expr {$cy1 + $spare_clock_clearance}]]]
+  lappend needed_areas [list "clock root room" [list [expr {$cx0 - $spare_clock_clearance}] [expr {$cy0 - $spare_clock_clearance}] \
     [expr {$cx1 + $spare_clock_clearance}] [expr {$cy1 + $spare_clock_clearance + $spare_clock_root_room}]]]
 }
 set columns [lsort -real -unique [lmap box $pattern_boxes {lindex $box 0}]]
@@ -296,9 +301,10 @@ if {[llength $columns] == 2} {
     }
     set channel [list $kx0 [expr {min($ky0, $y0)}] $kx1 [expr {max($ky1, $y1)}]]
   }
-  lappend keepouts [list "512-bit channel" $channel]
+  lappend needed_areas [list "512-bit channel" $channel]
 }
 set place_faults {}
+set needed_groups [dict create]
 set spread_faults {}
 set centres [dict create]
 dict for {group members} $groups {
@@ -315,6 +321,12 @@ dict for {group members} $groups {
         lappend place_faults "[$inst getName] in the $label"
       }
     }
+    foreach keepout $needed_areas {
+      lassign $keepout label area
+      if {[overlaps $box $area]} {
+        dict set needed_groups $group $label
+      }
+    }
     lassign $box x0 y0 x1 y1
     if {$group_box eq ""} {
       set group_box $box
@@ -328,8 +340,38 @@ dict for {group members} $groups {
     lappend spread_faults [format "group %s spans %.2f x %.2f um" $group [expr {$gx1 - $gx0}] [expr {$gy1 - $gy0}]]
   }
 }
+
+# Check that each group in the channel or the clock root's room is the only
+# one within reach of some control register
+proc nearest_group {x y skip} {
+  set nearest 1e9
+  dict for {group centre} $::centres {
+    if {[dict exists $skip $group]} {
+      continue
+    }
+    lassign $centre gx gy
+    set nearest [expr {min($nearest, abs($x - $gx) + abs($y - $gy))}]
+  }
+  return $nearest
+}
+set control_registers [lsearch -all -inline -index 3 -real -not $registers $spare_reach]
+dict for {group label} $needed_groups {
+  lassign [dict get $centres $group] gx gy
+  set served 0
+  foreach register $control_registers {
+    lassign $register name x y reach
+    if {abs($x - $gx) + abs($y - $gy) <= $spare_control_reach && [nearest_group $x $y $needed_groups] > $spare_control_reach} {
+      incr served
+    }
+  }
+  if {$served == 0} {
+    lappend place_faults "group $group in the $label serves no control register out of reach of the other groups"
+  } else {
+    puts "INFO group $group in the $label: the only group within $spare_control_reach um of $served control registers"
+  }
+}
 result placement [expr {[llength $place_faults] == 0}] \
-  "every spare fixed in place and clear of [llength $keepouts] keep-outs (macro halos, clock mux, 512-bit channel) [lrange $place_faults 0 3]"
+  "every spare fixed in place and clear of [llength $keepouts] keep-outs (macro halos, clock mux), [dict size $needed_groups] groups in the 512-bit channel or the clock root's room, each needed by control registers [lrange $place_faults 0 3]"
 result together [expr {[llength $spread_faults] == 0}] \
   "every group within $spare_group_extent um [lrange $spread_faults 0 3]"
 
@@ -337,7 +379,7 @@ result together [expr {[llength $spread_faults] == 0}] \
 set farthest 0.0
 set farthest_name ""
 set control_farthest 0.0
-set beyond_control 0
+set beyond_control {}
 set beyond_where [dict create]
 set beyond {}
 foreach register $registers {
@@ -354,8 +396,8 @@ foreach register $registers {
   if {$reach < $spare_reach} {
     set control_farthest [expr {max($control_farthest, $nearest)}]
     if {$nearest > $spare_control_reach} {
-      incr beyond_control
-      foreach keepout $keepouts {
+      lappend beyond_control $name
+      foreach keepout [concat $keepouts $needed_areas] {
         lassign $keepout label area
         if {[overlaps [list $x $y $x $y] $area] || [overlaps [list [expr {$x - 0.01}] [expr {$y - 0.01}] [expr {$x + 0.01}] [expr {$y + 0.01}]] $area]} {
           dict incr beyond_where $label
@@ -368,8 +410,9 @@ foreach register $registers {
     lappend beyond $name
   }
 }
-puts [format "INFO control registers: farthest %.2f um from a group, %d beyond %.1f um, of them in keep-outs: %s" \
-  $control_farthest $beyond_control $spare_control_reach [dict get $beyond_where]]
+result control_reach [expr {[llength $beyond_control] == 0}] \
+  [format "farthest control register %.2f um from its nearest group, at most %.1f um, %d beyond, of them in keep-outs: %s %s" \
+    $control_farthest $spare_control_reach [llength $beyond_control] $beyond_where [lrange $beyond_control 0 3]]
 result reach [expr {[llength $registers] > 0 && [llength $beyond] == 0}] \
   [format "farthest register %.2f um from its nearest group (%s), at most %.1f um, %d beyond [lrange $beyond 0 3]" \
     $farthest $farthest_name $spare_reach [llength $beyond]]
