@@ -129,16 +129,19 @@ check-spares-routed: $(BUILD)/final/$(TOP).def
 # rate switches on the RTL and on the final netlist at SS and FF
 include scripts/rate_switch.mk
 
-# The release from a clean checkout: the flow to GDS, the sign-off command
-# and the project's own checks on the final layout. SIGNOFF_ARGS passes
-# options such as --record to the command. Every part runs, and the target
-# fails at the end if any failed.
+# The release from a clean checkout: the flow to GDS, the sign-off command at
+# both grades on the one layout, and the project's own checks on the final
+# layout. SIGNOFF_ARGS passes options such as --record to the command. Every
+# part runs, and the target fails at the end if any failed.
+FAST_CONFIG := signoff/$(TOP)_fast.toml
+
 signoff: final
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff.status
-	$(MAKE) -k check-clock-tree check-slvt check-routed check-spares-routed scan-flush reset-x rate-switch rate-switch-fast apb-handshake hold-buffers handoff \
-		CHECK_NETLIST=$(BUILD)/final/$(TOP).v; echo $$? > $(BUILD)/checks.status
+	signoff run $(FAST_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS); echo $$? > $(BUILD)/signoff_fast.status
+	$(MAKE) -k check-clock-tree check-slvt check-routed check-spares-routed scan-flush reset-x rate-switch rate-switch-fast \
+		apb-handshake hold-buffers ir-fast handoff CHECK_NETLIST=$(BUILD)/final/$(TOP).v; echo $$? > $(BUILD)/checks.status
 	@failed=0; \
-	for part in signoff checks; do \
+	for part in signoff signoff_fast checks; do \
 		status=$$(cat $(BUILD)/$$part.status 2>/dev/null || echo missing); \
 		echo "signoff: $$part exit $$status"; \
 		test "$$status" = 0 || failed=1; \
