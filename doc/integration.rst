@@ -472,10 +472,12 @@ The fast grade's constraints are the mode constraints of the block read
 with the ``tx64_clk`` period at 909 ps. The clock uncertainties and
 derates stay as at 1.0 GHz, and the crossing bounds of one core period
 follow the period (909 ps, or 4.909 ns where ``shift`` adds its 4 ns port
-delay). :doc:`plan` lists them in section Fast grade. The SDC views of ``make
-handoff`` carry the period that the environment variable
-``TXS_TX64_PERIOD`` (in ps) holds when they are written, so a set of views
-serves one grade. Take the views of each grade from a run at that grade.
+delay). :doc:`plan` lists them in section Fast grade. ``make handoff``
+writes the SDC views of both grades in one run, ``txsched_MODE.sdc`` at
+1.0 GHz and ``txsched_fast_MODE.sdc`` at 909 ps, each with its period set
+for that view alone. One set of Liberty views serves both grades, because a
+model written at 909 ps equals the one written at 1.0 GHz but for the last
+digit of one minimum period.
 
 The power and IR drop figures above were measured at 1.0 GHz. The block's
 switching power rises with the clock rate, so plan the supply of the fast
@@ -502,7 +504,7 @@ and writes a manifest of them.
    * - SDC
      - the mode constraints as read, with the port budgets resolved against
        the layout's mean clock arrival
-     - ``r64``, ``r32`` and ``shift``
+     - ``r64``, ``r32`` and ``shift``, at 1.0 GHz and at the fast grade
    * - SPEF
      - parasitics of the routed block
      - each extracted corner
