@@ -11,8 +11,10 @@ if {$stage ni {placed routed}} {
 }
 set share_min 1.0
 set share_max 2.2
-set function_area_max [env_or TXS_FUNCTION_AREA_MAX 11400]
-set cell_area_max [env_or TXS_CELL_AREA_MAX 11700]
+# Release 1.6's goal of 12,100 um2 of standard cells, of which 300 um2 are
+# kept for the spares, as release 1.4 kept them under its 11,700
+set function_area_max [env_or TXS_FUNCTION_AREA_MAX 11800]
+set cell_area_max [env_or TXS_CELL_AREA_MAX 12100]
 
 read_lef $tech_lef
 foreach tag {R L SL} {
