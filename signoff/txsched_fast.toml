@@ -1,6 +1,12 @@
 include = ["signoff/txsched.limits.toml", "signoff/txsched.common.toml"]
 design = "design.json"
 
+# The timing audit of each mode and corner took over the command's 60
+# minutes on the release 1.6 layout (run closure-8, 40,105 of release 1.5's
+# 77,280 audit rows in that time, with other runs on the machine), so every
+# time-out is tripled.
+patience = 3
+
 [vars]
 layout = "build/final"
 
