@@ -101,11 +101,14 @@ set_dont_touch [get_nets {tx64_clk tx32_clk scan_clk}]
 
 # Build the trees
 # The core tree starts at the root. The APB domain gets its own tree behind
-# its test mux.
+# its test mux. No tree wire runs longer than tree_buffer_distance between
+# two cells: a trunk net of 286 um that the placement estimate read at 21 ps
+# at FF routed at 61 ps, and the branch below it came 45 ps late.
 set tree_cells {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set tree_buffer_distance 100
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL -tree_buf BUFx16f_ASAP7_75t_SL \
   -buf_list $tree_cells -sink_clustering_buffer BUFx12_ASAP7_75t_SL \
-  -apply_ndr half {*}$pnr_clock_tree_options
+  -distance_between_buffers $tree_buffer_distance -apply_ndr half {*}$pnr_clock_tree_options
 report_cts -out_file [file join $out_dir cts.rpt]
 
 # Rank the register tree's nets by their stage below the root
