@@ -55,3 +55,8 @@ eco-4,2026-12-24,99cce4f and trial mapping,ECO final and sign-off --only,18.4,0,
 eco-7,2026-12-24,5c6f2f6,ECO final and sign-off --only,18.4,0,13.3,,0,11538,exhaustive decode match; equiv 6/6 rtl 6/6 gatesim 24/24; frozen changes M1 to M7
 closure-7,2026-12-24,84455b1 (clean clone),make signoff,18.4,0,13.3,,0,11538,release 1.4 rebuilt with the DEF digest of a clean build of d277804; ECO SIGNOFF PASS txsched_late_seen with 29 checks; frozen 14/14 (V5 up held); 0 cells added removed resized moved; 21 nets rerouted; LEF same lines as 1.4
 release-6,2026-12-24,84455b1 (build of closure-7),sign-off --release on the ECO configuration,28.1,0,7.1,,0,11538,SIGNOFF PASS txsched_late_seen with 30 checks; goals 10 of 10; record 18 of 18
+fast-0,2026-12-24,cfdc2b9 with release 1.5's flow at 1.0 GHz,routing (timed at 909 ps),-71.5,-13986.7,,,,,make timing-classes at 909 ps: 322/483/601 of 33065 endpoints fail at placement/tree/routing; +19.5 ps at 1000 ps; release 1.5's layout at 909 ps by sign-off -62.9 ps
+fast-1,2026-12-24,flow at 909 ps with synthesis case analysis on tx32_clk,clock tree,-37.3,-103.8,,,,,ll_rx_valid to rx_ready_q and free_count; restitch stopped on an inverter pair; 1636 hold buffers at the tree; routing stopped for memory
+fast-2,2026-12-24,fast-1 with the completer count for both outcomes and branch delay sizing,ECO (final),16.8,0,10.2,0,0,,flow at 909 ps; every class met; hold buffers 1005+18+183=1206; SLVT 8.0%; sign-off slack 66 of 66 at both grades
+closure-8,2026-12-24,112d159 (clean clone),make signoff (1.0 GHz) and fast grade by hand,16.7,0,10.2,0,0,11712,flow at 909 ps; sign-off at 1.0 GHz r64 setup +106.0 ps hold +5.0 ps power 125.22 mW IR 1.02%; insertion 356.6 ps at SS (miss); 1621 hold buffers (miss); LEF lines as release 1.5
+fast-3,2026-12-24,72dbdf0 flow on closure-8's netlist,final,15.7,0,10.2,0,0,,tree wires at most 100 um; insertion 328.6 ps skew 33.1 ps at SS; 1344 hold buffers (miss); no sign-off run
