@@ -279,6 +279,56 @@ the ``ll_rx_`` inputs (+25.9). The sign-off command's timing, clock and
 electrical checks of ``fast-2`` passed at both grades (``slack`` 66 of 66 at
 each).
 
+Threshold share by unit
+-----------------------
+
+Repair picked the threshold path by path. ``make timing-classes`` gives
+each unit its named cells and every unnamed cell whose loads all lie in it:
+
+.. list-table:: SLVT share of cells by unit
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Unit
+     - ``fast-0`` routed (1.0 GHz flow)
+     - ``closure-8`` final (909 ps flow)
+   * - engines (each)
+     - 1.4 to 2.0%
+     - 3.4 to 4.2%
+   * - ``u_calendar``
+     - 2.9%
+     - 9.2%
+   * - ``u_completer``
+     - 1.2%
+     - 2.9%
+   * - ``u_credits``
+     - 1.7%
+     - 5.8%
+   * - ``u_window``
+     - 3.6%
+     - 6.0%
+   * - ``u_packer``
+     - 0.6%
+     - 3.3%
+   * - ``u_script_load``
+     - 0.4%
+     - 1.7%
+   * - ``u_apb_regs``
+     - 1.9%
+     - 6.6%
+   * - clock mux, rate control, resets
+     - 8.8%
+     - 9.9%
+   * - cells of no unit (tree, repair, spares)
+     - 11.8%
+     - 15.3%
+   * - all
+     - 2.8% of 74,048
+     - 6.2% of 76,021
+
+``make check-slvt`` counts 6.1% of 76,788 cells on ``closure-8`` (taps and
+fill aside), against the specification's 32%.
+
 Hold buffers in ``closure-8``
 -----------------------------
 
