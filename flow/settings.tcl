@@ -519,18 +519,24 @@ proc worst_setup_slack {pin to} {
   return $worst
 }
 
-# Size up the first branch delay cell on a hold path, where its input's
-# setup slack covers the need, and tell whether it was done
+# Size up the first branch delay cell or input port buffer on a hold path,
+# where its input's setup slack covers the need, and tell whether it was
+# done. A port buffer is there anyway, so taking it as the delay cell saves
+# the cell that a branch would add: a plain buffer becomes HB2, then the next
+# size up.
 proc hold_branch_upsize {points need} {
   foreach point $points {
     set pin [get_property $point pin]
     set name [get_full_name $pin]
-    if {![regexp {^(hold_branch[0-9]+)/A$} $name -> inst_name]} {
+    if {![regexp {^((hold_branch|input)[0-9]+)/A$} $name -> inst_name]} {
       continue
     }
     set inst [[ord::get_db_block] findInst $inst_name]
-    set step [lsearch -exact $::branch_delay_sizes [[$inst getMaster] getName]]
-    if {$step < 0 || $step == [llength $::branch_delay_sizes] - 1} {
+    set master [[$inst getMaster] getName]
+    set step [lsearch -exact $::branch_delay_sizes $master]
+    if {$step < 0 && [string match input* $inst_name] && [string match BUF* $master]} {
+      set step 0
+    } elseif {$step < 0 || $step == [llength $::branch_delay_sizes] - 1} {
       return 0
     }
     set branch_setup [worst_setup_slack $pin 0]
