@@ -406,5 +406,19 @@ on several classes counts in each). The script-load data ports need about
 that the port budgets count from (``fast-1``, tree stage), and their enable from
 ``sl_valid`` keeps the delay off the end. Each takes a branch delay cell on
 top of its port buffer. Making the port buffer itself the delay cell
-would save one cell on each of the 256 bits. ``fast-3`` has had no sign-off
-run; the tree change is in the flow for the next build.
+would save one cell on each of the 256 bits.
+
+Port buffers as hold delay
+--------------------------
+
+Run ``fast-4`` is ``fast-3`` with the branch hold repair taking an input
+port's own buffer as the delay cell: a plain buffer becomes ``HB2`` and then
+the next size up, where the setup slack through it covers the need, before
+a branch cell is added. On the same netlist the stages added 863, 30 and 141
+hold buffers, and ``make hold-buffers`` counts 1,033 in the final database
+(52 on scan shift; 569 on port paths, 687 between registers, 156 at memory
+inputs), under the target of 1,300. ``make check-clock-tree`` passes 8 of 8
+(r64 at SS 327.5 ps and 35.8 ps of skew, at FF 221.5 and 30.1 ps), and the
+flow reads r64 setup at SS +15.8 ps and hold at FF +10.1 ps at 909 ps after
+its ECO stage. ``fast-3`` and ``fast-4`` have had no sign-off run; both
+changes are in the flow for the next build.
