@@ -33,6 +33,14 @@ vars = { TXS_TX64_PERIOD = "909" }
 
 # The fast grade: tx64_clk at 909 ps in every mode. Port budgets,
 # uncertainties and derates stay the specification's in absolute terms.
+# The workload runs tx64_clk at the fast grade's period, so that power
+# (and the static drop that follows it) is the 1.1 GHz figure. The bench
+# takes the first +period_ns it is given. Macro power stays the locked
+# 1.0 GHz figure, so the command's power and drop at this grade count the
+# memories at their 1.0 GHz power.
+[power]
+workload = "test=workload +period_ns=0.909"
+
 [[goal]]
 figure = "period_ns"
 max = 0.909
