@@ -2,15 +2,19 @@ name,figure,value
 txsched,bench_beat_rate_pct,100
 txsched,bench_cycles,4149
 txsched,bench_header_rate_pct,100
-txsched,cell_area_um2,11711.7
+txsched,cell_area_um2,11653.2
 txsched,core_area_um2,45458.7
 txsched,die_area_um2,47370.6
-txsched,hold_slack_ns,0.005012
+txsched,excepted_endpoints,1858
+txsched,exceptions,66
+txsched,hold_slack_ns,0.005103
+txsched,max_delays_ns,24
 txsched,period_ns,1
-txsched,power_mw,125.223
-txsched,setup_slack_ns,0.105995
+txsched,power_mw,125.253
+txsched,setup_slack_ns,0.107382
 txsched,synth_cells,63796
-txsched,wire_length_um,751412
+txsched,timed_endpoints,99214
+txsched,wire_length_um,739212
 txsched_late_seen,bench_beat_rate_pct,100
 txsched_late_seen,bench_cycles,4149
 txsched_late_seen,bench_header_rate_pct,100
