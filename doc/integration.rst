@@ -89,12 +89,13 @@ the block read 1.58% and 1.86% on the layout of run ``grid-3``, by OpenROAD's
 solver alone and not by the sign-off check. The power grid is derived in
 :doc:`plan`, section Power grid.
 
-The release 1.6 build (run ``closure-8``) puts a strap of each net on the
-first sites of every row that ends beside a macro. Its drop at 125.22 mW is
+The release 1.6 build (run ``closure-9``) puts a strap of each net on the
+first sites of every row that ends beside a macro. Its drop at 125.25 mW is
 1.02% (7.17 mV) on VDD and 1.01% (7.04 mV) on VSS by the sign-off check.
-OpenROAD's solver reads 1.77% and 1.74% on that layout at 1.0 GHz, and
-1.94% and 1.91% at the fast grade with the memories at 4.4 and 2.2 mW,
-at the register file ``u_calendar.u_hdr_hi.u_mem`` in both. Take the larger
+OpenROAD's solver reads 1.94% and 1.91% at the fast grade with the
+memories at 4.4 and 2.2 mW, and read 1.77% and 1.74% at 1.0 GHz on the
+layout of run ``closure-8``, at the register file
+``u_calendar.u_hdr_hi.u_mem`` in both. Take the larger
 figures for your share until the difference is traced.
 
 
@@ -419,7 +420,7 @@ sign-off configuration of the ECO.
 
 From release 1.6 on, ``STATUS[8]`` is part of the RTL and is built into the
 new layout like any other register. Every spare is free again on that
-layout. The release 1.6 build (run ``closure-8``) has 125 groups, two of
+layout. The release 1.6 build (run ``closure-9``) has 125 groups, two of
 them in the 512-bit channel for the control registers that the placer puts
 there, so every control register has a group within 20 um (18.79 um at
 most) and every function register within 32 um (31.00 um at most).

@@ -422,3 +422,137 @@ inputs), under the target of 1,300. ``make check-clock-tree`` passes 8 of 8
 flow reads r64 setup at SS +15.8 ps and hold at FF +10.1 ps at 909 ps after
 its ECO stage. ``fast-3`` and ``fast-4`` have had no sign-off run; both
 changes are in the flow for the next build.
+
+Release build: run ``closure-9``
+--------------------------------
+
+Run ``closure-9`` is ``make signoff THREADS=8`` on a clean clone of commit
+095aa94 (flow of be8f73d, so ``fast-4``'s tree and hold changes) with an
+empty build. ``make`` was called twice in the clone. The first call built
+every stage from the empty build and ran the project's checks, but passed
+``--release --record`` to the sign-off command, which refuses that pair
+(``write it in a run of your own``), so neither configuration ran. The
+second call, with ``--record``, found every stage up to date by content and
+ran both configurations and the project's checks again. The stages of
+``closure-9`` equal ``fast-4``'s: the same 1,033 hold buffers and the same
+clock-tree figures.
+
+- 1.0 GHz (``signoff/txsched.toml``): ``SIGNOFF PASS txsched: 28 passed;
+  not applicable: frozen, antenna, rebuilt, levels, faults, record``, goals
+  6 of 6. The timing audit, which timed out in ``closure-8`` with other
+  runs on the machine, finished with ``patience = 3`` (the whole run took 62
+  minutes).
+- Fast grade (``signoff/txsched_fast.toml``): ``SIGNOFF FAIL txsched_fast:
+  26 passed; failed: power, ir``. Slack passed 66 of 66 and the goals 5 of
+  5. The power check refused the workload, which ran ``tx64_clk`` at 1 ns
+  while ``r64`` signs it off at 0.909 ns, and the drop check follows the
+  power. The configuration now gives the workload ``+period_ns=0.909``
+  (commit 3995e59), and it was run again by hand on the same build (run
+  ``fast-5``, below).
+- Project checks: every one passes but the rate-switch phases at both
+  grades: clock tree 8 of 8, SLVT share, floorplan, M7 and scan chains 28 of
+  28, spare cells 12 of 12, scan flush 17 of 17, four-state reset 29 of 29
+  on RTL and netlist, APB handshake assertions, hold buffers 2 of 2, static
+  drop at 909 ps 2 of 2, hand-off views 37 of 37.
+
+.. list-table:: Release 1.5 against the release 1.6 build
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.5 (``closure-7``, ECO layout)
+     - ``closure-9``
+   * - r64 setup at SS, 1.0 GHz (sign-off)
+     - +28.1 ps
+     - +107.4 ps (r32 +526.9, shift +156.2)
+   * - r64 setup at SS, 909 ps
+     - -62.9 ps (sign-off of release 1.5's layout)
+     - slack 66 of 66 by sign-off (``fast-5``); +16.4 ps at the ``sl_``
+       inputs by ``make timing-classes``
+   * - hold, FF and SS (sign-off)
+     - +7.1 and +29.0 ps
+     - +5.1 and +28.5 ps
+   * - cells after synthesis, placed
+     - 64,178, 75,180
+     - 63,796, 76,197
+   * - standard-cell area
+     - 11,537.9 um2
+     - 11,653.2 um2 (spares 220.5, 1.93%)
+   * - SLVT share of cells (``make check-slvt``)
+     - 4.4%
+     - 7.3% of 76,197
+   * - workload power at 1.0 GHz
+     - 124.95 mW
+     - 125.25 mW (macros 98.85, leakage 1.92)
+   * - static drop at 1.0 GHz (sign-off)
+     - 1.93% VDD, 2.29% VSS at a clock leaf buffer on a row end
+     - 1.02% (7.17 mV) VDD, 1.01% (7.04 mV) VSS at
+       ``u_calendar.u_hdr_hi.u_mem``
+   * - static drop at 1.1 GHz (``make ir-fast``)
+     - not measured
+     - 1.94% VDD, 1.91% VSS at the same register file
+   * - clock tree r64, SS: insertion, skew
+     - 333.7, 44.4 ps
+     - 327.5, 35.8 ps (FF 221.5, 30.1; r32 327.4, 35.8 and 220.7, 30.0)
+   * - hold buffers (``make hold-buffers``)
+     - 1,304 (127 on scan shift)
+     - 1,033 (52 on scan shift; 569 on port paths, 687 between registers,
+       156 at memory inputs)
+   * - spare reach
+     - 124 groups; 222 control registers beyond 20 um
+     - 125 groups, all free; control registers 18.79 um at most, registers
+       31.00 um
+   * - LEF abstract
+     - VDD and VSS first, else release 1.4's
+     - byte for byte release 1.4's and ``closure-8``'s; the same lines as
+       release 1.5's in release 1.4's order
+   * - rate switch, 1.0 GHz: SS low, FF high
+     - 499.074, 499.668 ps
+     - 499.310, 499.632 ps (misses)
+   * - rate switch, 1.1 GHz: SS low, FF high
+     - 453.574, 454.168 ps
+     - 453.810, 454.132 ps (misses)
+
+The final stage of ``closure-9`` timed at 909 ps by ``make timing-classes
+STAGE=final`` has no failing endpoint in any class. The tightest classes
+are the ``sl_`` inputs (+16.4 ps), the memory inputs (+22.1), the
+completer (+22.2), the pick loop (+26.1), the calendar (+27.7), between
+units (+30.2) and the credits (+30.3); every other class has more than 34
+ps. With no failing endpoint the command prints no worst path.
+
+.. list-table:: SLVT share by unit in ``closure-9`` (with cones, ``make timing-classes``)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Unit
+     - SLVT
+   * - engines (each)
+     - 3.3 to 4.2%
+   * - ``u_calendar``
+     - 12.9%
+   * - ``u_window``
+     - 8.1%
+   * - ``u_apb_regs``
+     - 7.6%
+   * - ``u_credits``
+     - 5.6%
+   * - ``u_packer``
+     - 3.3%
+   * - ``u_completer``
+     - 2.9%
+   * - ``u_script_load``
+     - 1.7%
+   * - clock mux, rate control, resets
+     - 8.6%
+   * - cells of no unit (tree, repair, spares)
+     - 15.3%
+   * - all
+     - 7.4% of 75,430
+
+The rate-switch phases moved by about 0.2 ps from ``closure-8``. The clock
+mux's cells are those of every release, but the tree change moved its
+wires: ``make rate-switch-stages`` reads the port wire at SS as 6.27 ps
+rising and 5.56 falling (``closure-8``: 9.47 and 8.40) and the wire to the
+branch gate at 0.32 ps (0.98). The shorter port wire distorts the duty
+cycle less, and the port buffer then leaves more of its own (+0.98 ps fall
+minus rise at SS). No fourth attempt at the phases was made.

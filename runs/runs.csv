@@ -61,3 +61,4 @@ fast-2,2026-12-24,fast-1 with the completer count for both outcomes and branch d
 closure-8,2026-12-24,112d159 (clean clone),make signoff (1.0 GHz) and fast grade by hand,16.7,0,10.2,0,0,11712,flow at 909 ps; sign-off at 1.0 GHz r64 setup +106.0 ps hold +5.0 ps power 125.22 mW IR 1.02%; insertion 356.6 ps at SS (miss); 1621 hold buffers (miss); LEF lines as release 1.5
 fast-3,2026-12-24,72dbdf0 flow on closure-8's netlist,final,15.7,0,10.2,0,0,,tree wires at most 100 um; insertion 328.6 ps skew 33.1 ps at SS; 1344 hold buffers (miss); no sign-off run
 fast-4,2026-12-24,be8f73d flow on closure-8's netlist,final,15.8,0,10.1,0,0,,input port buffers sized up as hold delay; 1033 hold buffers (52 scan); insertion 327.5 ps skew 35.8 ps at SS; no sign-off run
+closure-9,2026-12-24,095aa94 (clean clone; flow of be8f73d),make signoff,107.4,0,5.1,0,0,11653,SIGNOFF PASS txsched with 28 checks at 1.0 GHz; goals 6 of 6; fast grade FAIL on power and ir (workload at 1 ns); 76197 cells; 1033 hold buffers (52 scan); insertion 327.5 ps skew 35.8 ps at SS; SLVT 7.3%; LEF equal to 1.4's; rate switch 499.310/499.632 and 453.810/454.132 ps (misses)
