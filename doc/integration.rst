@@ -491,9 +491,14 @@ for that view alone. One set of Liberty views serves both grades, because a
 model written at 909 ps equals the one written at 1.0 GHz but for the last
 digit of one minimum period.
 
-The power and IR drop figures above were measured at 1.0 GHz. The block's
-switching power rises with the clock rate, so plan the supply of the fast
-grade for more than those figures.
+The power and IR drop figures above were measured at 1.0 GHz. At the fast
+grade the sign-off command reads 132.75 mW in the workload (run
+``fast-5``, against 125.25 mW at 1.0 GHz on the same layout) and a static
+drop of 1.10% on VDD and 1.08% on VSS, with the memories at the
+specification's 1.0 GHz power. With the memories' power scaled to 1.1 GHz
+(4.4 and 2.2 mW), OpenROAD's solver reads 1.94% and 1.91% (run
+``closure-9``, ``make ir-fast``). Plan the supply of the fast grade for the
+larger figures; the memories' power is an estimate (section Estimates).
 
 
 Timing models and views

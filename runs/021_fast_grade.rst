@@ -556,3 +556,45 @@ rising and 5.56 falling (``closure-8``: 9.47 and 8.40) and the wire to the
 branch gate at 0.32 ps (0.98). The shorter port wire distorts the duty
 cycle less, and the port buffer then leaves more of its own (+0.98 ps fall
 minus rise at SS). No fourth attempt at the phases was made.
+
+The fast grade on ``closure-9``: run ``fast-5``
+-----------------------------------------------
+
+Run ``fast-5`` is ``signoff run signoff/txsched_fast.toml -j 8 --record``
+by hand on ``closure-9``'s build, with the workload at 909 ps (commit
+3995e59). It ended ``SIGNOFF PASS txsched_fast: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record``, goals 5 of 5, in 65
+minutes.
+
+.. list-table:: Sign-off figures of ``closure-9``'s layout at both grades
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - 1.0 GHz (``closure-9``)
+     - 909 ps (``fast-5``)
+   * - setup at SS: r64, r32, shift
+     - +107.4, +526.9, +156.2 ps
+     - +16.4, +526.9, +65.2 ps
+   * - r64 setup at TT and FF
+     - +196.2, +241.5 ps
+     - +105.2, +150.5 ps
+   * - hold at FF and SS, every mode
+     - +5.1, +28.5 ps
+     - +5.1, +28.5 ps
+   * - workload power (TT)
+     - 125.25 mW (macros 98.85)
+     - 132.75 mW (macros 104.00)
+   * - static drop, VDD and VSS
+     - 1.02%, 1.01%
+     - 1.10%, 1.08%
+
+The command takes the memories' power from the specification's 1.0 GHz
+figures at both grades, so its drop at 909 ps does not scale them. With
+them scaled to 4.4 and 2.2 mW, ``make ir-fast`` reads 1.94% on VDD and
+1.91% on VSS on ``closure-9``, at ``u_calendar.u_hdr_hi.u_mem``.
+
+``fast-5`` followed a ``make signoff`` in which the fast configuration
+still ran the workload at 1 ns, so the two verdicts come from one layout
+but not from one call of ``make signoff``. The next clean build runs both
+with the configurations as committed.

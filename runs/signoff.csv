@@ -15,6 +15,22 @@ txsched,setup_slack_ns,0.107382
 txsched,synth_cells,63796
 txsched,timed_endpoints,99214
 txsched,wire_length_um,739212
+txsched_fast,bench_beat_rate_pct,100
+txsched_fast,bench_cycles,4149
+txsched_fast,bench_header_rate_pct,100
+txsched_fast,cell_area_um2,11653.2
+txsched_fast,core_area_um2,45458.7
+txsched_fast,die_area_um2,47370.6
+txsched_fast,excepted_endpoints,1858
+txsched_fast,exceptions,66
+txsched_fast,hold_slack_ns,0.005103
+txsched_fast,max_delays_ns,23.818
+txsched_fast,period_ns,0.909
+txsched_fast,power_mw,132.746
+txsched_fast,setup_slack_ns,0.016382
+txsched_fast,synth_cells,63796
+txsched_fast,timed_endpoints,99214
+txsched_fast,wire_length_um,739212
 txsched_late_seen,bench_beat_rate_pct,100
 txsched_late_seen,bench_cycles,4149
 txsched_late_seen,bench_header_rate_pct,100
