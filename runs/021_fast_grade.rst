@@ -563,7 +563,7 @@ The fast grade on ``closure-9``: run ``fast-5``
 Run ``fast-5`` is ``signoff run signoff/txsched_fast.toml -j 8 --record``
 by hand on ``closure-9``'s build, with the workload at 909 ps (commit
 3995e59). It ended ``SIGNOFF PASS txsched_fast: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record``, goals 5 of 5, in 65
+frozen, antenna, rebuilt, levels, faults, record``, goals 5 of 5, in 55
 minutes.
 
 .. list-table:: Sign-off figures of ``closure-9``'s layout at both grades
