@@ -598,3 +598,10 @@ them scaled to 4.4 and 2.2 mW, ``make ir-fast`` reads 1.94% on VDD and
 still ran the workload at 1 ns, so the two verdicts come from one layout
 but not from one call of ``make signoff``. The next clean build runs both
 with the configurations as committed.
+
+Run ``release-7`` was ``signoff run signoff/txsched.toml -j 8 --release``
+on ``closure-9``'s build, while ``fast-5`` was still running. It ended
+``SIGNOFF PASS txsched: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, goals 6 of 6 and record 18 of 18 against the
+figures that ``closure-9`` recorded. The fast grade's release run has not
+been made.

@@ -63,3 +63,4 @@ fast-3,2026-12-24,72dbdf0 flow on closure-8's netlist,final,15.7,0,10.2,0,0,,tre
 fast-4,2026-12-24,be8f73d flow on closure-8's netlist,final,15.8,0,10.1,0,0,,input port buffers sized up as hold delay; 1033 hold buffers (52 scan); insertion 327.5 ps skew 35.8 ps at SS; no sign-off run
 closure-9,2026-12-24,095aa94 (clean clone; flow of be8f73d),make signoff,107.4,0,5.1,0,0,11653,SIGNOFF PASS txsched with 28 checks at 1.0 GHz; goals 6 of 6; fast grade FAIL on power and ir (workload at 1 ns); 76197 cells; 1033 hold buffers (52 scan); insertion 327.5 ps skew 35.8 ps at SS; SLVT 7.3%; LEF equal to 1.4's; rate switch 499.310/499.632 and 453.810/454.132 ps (misses)
 fast-5,2026-12-24,3995e59 configuration on the build of closure-9,sign-off of the fast grade by hand,16.4,0,5.1,0,0,11653,SIGNOFF PASS txsched_fast with 28 checks; goals 5 of 5; workload at 909 ps; power 132.75 mW; IR 1.10%/1.08% (memories at 1.0 GHz power); r32 +526.9 shift +65.2
+release-7,2026-12-24,095aa94 (build of closure-9),sign-off --release at 1.0 GHz,107.4,0,5.1,0,0,11653,SIGNOFF PASS txsched with 29 checks; goals 6 of 6; record 18 of 18; fast grade release run not made
