@@ -465,10 +465,8 @@ in cycle t with delay d slots is due in cycle ((t >> k) + d) << k, with
 k = ``CAL_CFG[2:0]``. The calendar takes one insertion a cycle (round-robin
 over the engines) and holds 128 TLPs. It offers at most one TLP a cycle to the
 window, in due order and in insertion order for equal due cycles, never before
-its due cycle. Two exceptions are allowed: a TLP of delay 1, or 2 when k is 0,
-can follow a TLP due one cycle later, and after a backlog that held insertions
-(below) two TLPs taken in consecutive cycles can leave in the order taken when
-both are more than 32 cycles past due. The calendar also stops taking insertions
+its due cycle. One exception is allowed: a TLP of delay 1, or 2 when k is 0,
+can follow a TLP due one cycle later. The calendar also stops taking insertions
 while its lookahead buffer is full, and while a TLP that it has taken would be
 due a round (128 slots) or more after the slot that its walk has reached, which
 happens only after a backlog has held the walk. TLPs that became due during a

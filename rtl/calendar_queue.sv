@@ -18,7 +18,10 @@ module calendar_queue
   input  logic        cand_ready
 );
 
-  localparam int LOOKAHEAD = 8;
+  // The walk leads the due time by four cycles. Each node that it reads waits that long
+  // in the buffer, so at one insertion a cycle a longer lead would fill the buffer past
+  // the entries kept for the insertions in flight, and the calendar would take fewer.
+  localparam int LOOKAHEAD = 4;
   localparam int BUFFER_ENTRIES = 8;
 
   // fields that travel with a node outside the header
@@ -60,6 +63,8 @@ module calendar_queue
   logic         release_node;
 
   logic         i1_valid;
+  logic         i1_far_q;
+  logic signed [31:0] take_gap;
   tlp_t         i1_tlp;
   logic [6:0]   i1_delay;
   logic [31:0]  i1_base;
@@ -102,6 +107,33 @@ module calendar_queue
   logic [6:0]   i2_offset;
   logic         i2_passed;
   logic         catch_up;
+  logic         seeking;
+  logic [127:0] after_walk;
+  logic [1:0]   upper_v;
+  logic [6:0]   upper_i [2];
+  logic [1:0]   lower_v;
+  logic [6:0]   lower_i [2];
+  logic [1:0]   next_v;
+  logic [6:0]   next_i [2];
+  logic [1:0]   seek_v_q;
+  logic [6:0]   seek_q [2];
+  logic         seek_fresh_q;
+  logic         app_q;
+  logic [6:0]   app_slot_q;
+  logic [6:0]   app_offset;
+  logic         landed;
+  logic         seek_found;
+  logic [6:0]   seek_idx;
+  logic [6:0]   seek_offset;
+  logic [6:0]   seek_head;
+  logic         seek_in;
+  logic         seek_clear;
+  logic         seek_go;
+  logic         jump;
+  logic         chain_seek;
+  logic         chain_any;
+  logic         move_far;
+  logic [1:0]   step_near;
   logic         walk_behind;
   logic         carry;
   logic         link_valid;
@@ -116,7 +148,6 @@ module calendar_queue
   logic         walk_ok;
   logic         walk_ok_second;
   logic         chain_ok;
-  logic         lists_empty;
   logic         resync;
   logic         hold_here;
   logic         hold_next;
@@ -126,7 +157,9 @@ module calendar_queue
   logic [6:0]   walk_next;
   logic         walk_space;
   logic         walk_take;
-  logic [1:0]   advance;
+  logic [6:0]   advance;
+  logic [31:0]  far_delta;
+  logic [31:0]  near_delta;
   logic         walk_ren;
   logic [6:0]   walk_raddr;
   logic [63:0]  next_rdata;
@@ -201,7 +234,7 @@ module calendar_queue
   // keep a lookahead entry for every insertion in flight
   assign buffer_free = 4'(BUFFER_ENTRIES) - buffer_count;
   assign pending = 2'(i1_valid) + 2'(i2_valid);
-  assign ins_open = alloc_ok_q & (buffer_free > {2'd0, pending}) & ~i2_hold;
+  assign ins_open = alloc_ok_q & (buffer_free > {2'd0, pending}) & ~i2_hold & ~(i1_valid & i1_far_q) & ~k_change;
   assign ins_ready = grant & {4{ins_open}};
   assign xfer = |(ins_valid & ins_ready);
 
@@ -252,6 +285,19 @@ module calendar_queue
       i1_valid <= 1'b0;
     end else begin
       i1_valid <= xfer | (i1_valid & i2_hold);
+    end
+  end
+
+  // Take no TLP behind one that will wait in stage 2. The walk can pass the due time of
+  // a TLP held in stage 1, which would then enter the lookahead buffer behind later TLPs
+  // of the same floored wait.
+  assign take_gap = $signed(slot_now - walk_slot) + $signed({25'd0, ins_delay[grant_idx]});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      i1_far_q <= 1'b0;
+    end else if (xfer) begin
+      i1_far_q <= take_gap >= 32'sd128;
     end
   end
 
@@ -399,39 +445,8 @@ module calendar_queue
     end
   end
 
-  // after the tail of a slot, or past an empty slot, go straight on to the next head
-  assign chain_ok = walk_ok_second & ~hold_next & occupied[walk_idx_next];
-  assign walk_ren = walk_active | (walk_ok & (occupied[walk_idx] | occupied[walk_idx_next]));
-
-  always_comb begin
-    if (walk_active) begin
-      walk_raddr = walk_tail ? head[walk_idx_next] : walk_next;
-    end else begin
-      walk_raddr = occupied[walk_idx] ? head[walk_idx] : head[walk_idx_next];
-    end
-  end
-
-  always_comb begin
-    advance = 2'd0;
-    if (walk_active) begin
-      if (walk_take && walk_tail) begin
-        advance = 2'd1;
-      end
-    end else if (carry) begin
-      advance = 2'd1;
-    end else if (walk_ok && !hold_here && !occupied[walk_idx]) begin
-      if (walk_ok_second && !hold_next && !occupied[walk_idx_next]) begin
-        advance = 2'd2;
-      end else begin
-        advance = 2'd1;
-      end
-    end
-  end
-
-  // A walk behind now restarts at the current slot once no list is left in the slots that
-  // it has still to pass. An insertion appended there in this cycle holds the restart.
+  // slots that the walk has still to pass before now
   assign lag = $signed(slot_now - walk_slot);
-  assign lists_empty = ~|occupied;
 
   always_comb begin
     for (int n = 0; n < 128; n++) begin
@@ -440,11 +455,118 @@ module calendar_queue
     end
   end
 
-  assign passed = (walk_idx <= slot_now[6:0]) ? (from_walk & before_now) : (from_walk | before_now);
-  assign passed_clear = (lag > 32'sd127) ? lists_empty : ~|(occupied & passed);
+  assign passed = (lag > 32'sd127) ? '1 :
+                  (walk_idx <= slot_now[6:0]) ? (from_walk & before_now) : (from_walk | before_now);
+  assign passed_clear = ~|(occupied & passed);
   assign i2_offset = i2_slot - walk_idx;
   assign i2_passed = (lag > 32'sd127) | ({25'd0, i2_offset} < 32'(lag));
-  assign catch_up = ~walk_active & (lag > 0) & passed_clear & ~(i2_append & i2_passed);
+
+  // A walk two slots or more behind now goes straight to the next list among the slots
+  // that it has passed, rather than crossing the empty ones two a cycle. Every list lies
+  // within a round of the walk, so the first one after it is the earliest due. The first
+  // two lists after the walk are found a cycle ahead, and the second serves once the walk
+  // stands on the first. An insertion appended since then up to the found slot holds the
+  // seek for a cycle, and so does a restart.
+  always_comb begin
+    for (int n = 0; n < 128; n++) begin
+      after_walk[n] = 7'(n) > walk_idx;
+    end
+  end
+
+  first_two u_upper (.bits(occupied & after_walk), .found(upper_v), .index(upper_i));
+  first_two u_lower (.bits(occupied & ~from_walk), .found(lower_v), .index(lower_i));
+
+  // lists in walk order, from the slot after the walk round to the slot before it
+  always_comb begin
+    next_v[0] = upper_v[0] | lower_v[0];
+    next_i[0] = upper_v[0] ? upper_i[0] : lower_i[0];
+    next_v[1] = upper_v[1] | (upper_v[0] & lower_v[0]) | (~upper_v[0] & lower_v[1]);
+    if (upper_v[1]) begin
+      next_i[1] = upper_i[1];
+    end else if (upper_v[0]) begin
+      next_i[1] = lower_i[0];
+    end else begin
+      next_i[1] = lower_i[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seek_v_q <= '0;
+      seek_fresh_q <= 1'b0;
+      app_q <= 1'b0;
+    end else begin
+      seek_v_q <= next_v;
+      seek_fresh_q <= ~resync;
+      app_q <= i2_append;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seek_q <= next_i;
+    app_slot_q <= i2_slot;
+  end
+
+  assign seeking = lag > 32'sd1;
+  assign landed = seek_v_q[0] & (seek_q[0] == walk_idx);
+  assign seek_found = seek_fresh_q & (landed ? seek_v_q[1] : seek_v_q[0]);
+  assign seek_idx = landed ? seek_q[1] : seek_q[0];
+  assign seek_offset = seek_idx - walk_idx;
+  assign seek_head = head[seek_idx];
+  assign seek_in = (lag > 32'sd127) | ({25'd0, seek_offset} < 32'(lag));
+  assign app_offset = app_slot_q - walk_idx;
+  assign seek_clear = ~(i2_append & (i2_offset <= seek_offset)) & ~(app_q & (app_offset <= seek_offset));
+  assign seek_go = seeking & seek_found & seek_in & seek_clear;
+
+  // after the tail of a slot, or past an empty slot, go straight on to the next head
+  assign chain_ok = walk_ok_second & ~hold_next & occupied[walk_idx_next];
+  assign chain_seek = ~chain_ok & seek_go;
+  assign chain_any = chain_ok | chain_seek;
+  assign jump = ~walk_active & ~carry & ~occupied[walk_idx] & ~hold_here & chain_seek;
+  assign walk_ren = walk_active | jump | (walk_ok & (occupied[walk_idx] | occupied[walk_idx_next]));
+
+  always_comb begin
+    if (walk_active) begin
+      if (!walk_tail) begin
+        walk_raddr = walk_next;
+      end else begin
+        walk_raddr = chain_ok ? head[walk_idx_next] : seek_head;
+      end
+    end else if (jump) begin
+      walk_raddr = seek_head;
+    end else begin
+      walk_raddr = occupied[walk_idx] ? head[walk_idx] : head[walk_idx_next];
+    end
+  end
+
+  always_comb begin
+    step_near = 2'd0;
+    if (walk_active) begin
+      if (walk_take && walk_tail) begin
+        step_near = 2'd1;
+      end
+    end else if (carry) begin
+      step_near = 2'd1;
+    end else if (walk_ok && !hold_here && !occupied[walk_idx]) begin
+      if (walk_ok_second && !hold_next && !occupied[walk_idx_next]) begin
+        step_near = 2'd2;
+      end else begin
+        step_near = 2'd1;
+      end
+    end
+  end
+
+  assign move_far = walk_active ? (walk_take & walk_tail & chain_seek) : jump;
+  assign advance = move_far ? seek_offset : {5'd0, step_near};
+  assign far_delta = {25'd0, seek_offset} << cfg_k;
+  assign near_delta = {30'd0, step_near} << cfg_k;
+
+  // A walk two slots or more behind now restarts at the current slot once no list is
+  // left in the slots that it has still to pass. One slot behind, it moves on by
+  // itself, and a restart there would put it one slot behind again in the next cycle
+  // when k is 0. An insertion appended in the passed slots in this cycle holds the
+  // restart.
+  assign catch_up = ~walk_active & seeking & passed_clear & ~(i2_append & i2_passed);
   assign resync = k_change | catch_up;
 
   always_ff @(posedge clk) begin
@@ -460,12 +582,12 @@ module calendar_queue
       walk_active <= 1'b0;
     end else begin
       walk_slot <= walk_slot + 32'(advance);
-      walk_time <= walk_time + (32'(advance) << cfg_k);
-      walk_lead <= walk_lead + $signed(32'(advance) << cfg_k) - 32'sd1;
+      walk_time <= walk_time + (move_far ? far_delta : near_delta);
+      walk_lead <= walk_lead + $signed(move_far ? far_delta : near_delta) - 32'sd1;
       if (walk_active) begin
-        walk_active <= walk_take & (~walk_tail | chain_ok);
+        walk_active <= walk_take & (~walk_tail | chain_any);
       end else begin
-        walk_active <= walk_ok & ~hold_here & ~carry & (occupied[walk_idx] | chain_ok);
+        walk_active <= jump | (walk_ok & ~hold_here & ~carry & (occupied[walk_idx] | chain_ok));
       end
     end
   end
@@ -648,3 +770,4 @@ module calendar_queue
   end
 
 endmodule
+
