@@ -430,6 +430,16 @@ and no resync or output stall is active. A source that holds its full share
 keeps its later TLPs outside the window, so a posted TLP can pass a blocked
 request of its own source only once it has entered the window.
 
+An entry is also not eligible while an older entry lacks a count that it
+needs too, so younger TLPs never spend the returns that an older TLP waits for.
+While an older entry lacks replay space, no younger entry is eligible. While an
+older entry lacks header or data credits of its VC and class, no younger TLP
+with payload of that VC and class is eligible, and header-only TLPs of that VC
+and class go on as long as header credits remain. An entry lacks a count when
+the registered count is below its cost, as given below. An entry in its first
+cycle in the window, or one held only in the two cycles after a pick, does not
+lack a count.
+
 **Credits.** A TLP with p DW of payload costs one header credit, ceil(p / 4)
 data credits and 1 + ceil(p / 4) units of replay space.
 

@@ -410,6 +410,52 @@ module candidate_window
     end
   end
 
+  // holds behind older entries short of a count
+
+  // Compare VC and class once per pair. No source offers class 3, so this
+  // matches the class vectors that the credit checks use.
+  logic [N-1:0] same_x [N];
+
+  for (genvar i = 0; i < N; i++) begin : g_same_row
+    for (genvar j = 0; j < N; j++) begin : g_same_col
+      if (i < j) begin : g_compare
+        assign same_x[i][j] = ent_vc[i] == ent_vc[j] && ent_cls[i] == ent_cls[j];
+      end else if (i > j) begin : g_mirror
+        assign same_x[i][j] = same_x[j][i];
+      end else begin : g_diag
+        assign same_x[i][j] = 1'b0;
+      end
+    end
+  end
+
+  // Hold an entry while an older one lacks replay space, or lacks credits of
+  // the same VC and class and the entry has payload, so that younger TLPs
+  // cannot spend every return that the older one waits for. The hold is
+  // registered from the counts that give the fit bits and applies with them.
+  // Header credits need no hold of their own, because every entry of a VC and
+  // class sees the same header count.
+  logic [N-1:0] short_credit;
+  logic [N-1:0] short_replay;
+  logic [N-1:0] wait_next;
+  logic [N-1:0] wait_q;
+
+  assign short_credit = valid_q & ~fit_credit_next;
+  assign short_replay = valid_q & ~fit_replay_next;
+
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      wait_next[e] = valid_q[e] && |(older_col[e] & (short_replay | ({N{ent_pay[e]}} & same_x[e] & short_credit)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wait_q <= '0;
+    end else begin
+      wait_q <= wait_next;
+    end
+  end
+
   // blocking after picks
 
   // The fit bits lag the picks by two cycles, so a VC and class picked in
@@ -460,7 +506,7 @@ module candidate_window
       x_blocked = |(ent_x[e] & (picked1 | picked2_q));
       credit_ok = x_is_fast || (fit_credit_q[e] && !fresh_q[e] && !x_blocked);
       replay_ok = cr_replay_fast || (fit_replay_q[e] && !fresh_q[e] && replay_quiet);
-      elig[e] = valid_q[e] && !order_block && credit_ok && replay_ok && (!ent_pay[e] || lane_ok) && !cr_block && !out_stall;
+      elig[e] = valid_q[e] && !order_block && !wait_q[e] && credit_ok && replay_ok && (!ent_pay[e] || lane_ok) && !cr_block && !out_stall;
     end
   end
 
@@ -478,7 +524,7 @@ module candidate_window
   always_comb begin
     for (int i = 0; i < N; i++) begin
       for (int j = 0; j < N; j++) begin
-        conflict[j][i] = (ent_pay[i] && ent_pay[j]) || (|(ent_x[i] & ent_x[j]) && !(|(ent_x[i] & x_fast)));
+        conflict[j][i] = (ent_pay[i] && ent_pay[j]) || (same_x[i][j] && !(|(ent_x[i] & x_fast)));
       end
     end
   end
