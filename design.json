@@ -81,7 +81,9 @@
       "tests/cases/stalls",
       "tests/cases/calendar_backlog",
       "tests/cases/completer_tags",
-      "tests/cases/calendar_lookahead"
+      "tests/cases/calendar_lookahead",
+      "tests/cases/calendar_restart",
+      "tests/cases/calendar_drain"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
