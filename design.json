@@ -83,7 +83,8 @@
       "tests/cases/completer_tags",
       "tests/cases/calendar_lookahead",
       "tests/cases/calendar_restart",
-      "tests/cases/calendar_drain"
+      "tests/cases/calendar_drain",
+      "tests/cases/window_starvation"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",
