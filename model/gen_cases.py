@@ -951,9 +951,73 @@ def case_completer_tags():
     return case
 
 
+def case_calendar_restart():
+    case = Case("calendar_restart", cr_infinite=0x0FFF0FFF, seed=21)
+
+    # An untimed read and a timed TLP of delay 47 behind it, first at k = 0
+    # from reset and then after CAL_CFG has gone to 7 and back to 0.
+    for number in range(2):
+        p = case.phase(k=0)
+        first = 4 * number
+        case.chain(p, 0, first, [
+            (engine_request(p, 0, first, False, 1), dict(length=1, vc=0, cls=m.CLS_NP)),
+            (engine_request(p, 0, first + 1, False, 1), dict(length=1, vc=1, delay=47)),
+        ])
+        case.start(p, 0, first)
+    return case
+
+
+def case_calendar_drain():
+    case = Case("calendar_drain", seed=22)
+
+    # 300 header-only posted TLPs on VC3 from one descriptor, delay 13 at
+    # k = 0, with no VC3 posted header credit until the bench returns 255
+    # after a stall of 1,036 or 1,939 cycles. A read on VC0 ends the run, and
+    # a timed TLP taken after the drain follows in a phase of its own.
+    for stall in (1036, 1939):
+        p = case.phase(k=0, stall=stall)
+        first = 8 * (len(case.phases) // 2)
+        case.chain(p, 0, first, [
+            (engine_request(p, 0, first, False, 1), dict(length=1, repeat=300, vc=3, delay=13)),
+            (engine_request(p, 0, first + 1, False, 1), dict(length=1, vc=0, cls=m.CLS_NP)),
+        ])
+        case.start(p, 0, first)
+        after = case.phase(k=0)
+        first += 2
+        case.chain(after, 0, first, [
+            (engine_request(after, 0, first, False, 1), dict(length=1, vc=0, cls=m.CLS_NP)),
+            (engine_request(after, 0, first + 1, False, 1), dict(length=1, vc=3, delay=13)),
+        ])
+        case.start(after, 0, first)
+    return case
+
+
+def case_window_starvation():
+    case = Case("window_starvation", seed=23)
+
+    # Engine 0 loops on one-DW writes on VC0 posted, and 200 cycles later
+    # engine 1 offers a 128-DW write on VC0 posted, which needs 32 of the 40
+    # data credits. Then the same with 16-DW writes against 34 units of replay
+    # space, and a 128-DW write on VC1 posted, which needs 33 of them.
+    for first, small, vc in ((0, 1, 0), (4, 16, 1)):
+        loop = case.phase(prefix=True)
+        if first == 0:
+            case.load_pattern(loop, 0, 16, seed=24)
+        word1 = m.encode_word1(length=small, repeat=4095, vc=0, next_index=first, last=False)
+        case.load_descriptor(loop, 0, first, engine_request(loop, 0, first, True, small, four_dw=False), word1)
+        case.start(loop, 0, first, descriptors=3)
+        large = case.phase()
+        case.chain(large, 1, first, [
+            (engine_request(large, 1, first, True, 128, four_dw=False), dict(length=128, vc=vc)),
+        ])
+        case.start(large, 1, first)
+    return case
+
+
 CASES = [case_workload, case_reset_core, case_reset_apb, case_credits, case_calendar, case_completer,
          case_host_load, case_rate_switch, case_ordering, case_offsets, case_registers, case_stalls,
-         case_switch_ten, case_calendar_backlog, case_completer_tags, case_calendar_lookahead]
+         case_switch_ten, case_calendar_backlog, case_completer_tags, case_calendar_lookahead,
+         case_calendar_restart, case_calendar_drain, case_window_starvation]
 
 
 def main():
