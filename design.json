@@ -15,7 +15,6 @@
     "rtl/apb_regs.sv",
     "rtl/script_load.sv",
     "rtl/script_engine.sv",
-    "rtl/first_two.sv",
     "rtl/calendar_queue.sv",
     "rtl/completer.sv",
     "rtl/credit_tracker.sv",

@@ -460,23 +460,22 @@ specification's limit is r+4). A pick in cycle t
 puts its header on ``ll_tx`` in cycle t+2 while ``ll_tx_ready`` is high.
 
 **Calendar.** ``now`` counts core cycles from the core reset, and it is 0 in the
-first cycle in which ``ll_cr_resync`` is high. A TLP accepted by the calendar
-in cycle t with delay d slots is due in cycle ((t >> k) + d) << k, with
-k = ``CAL_CFG[2:0]``. The calendar takes one insertion a cycle (round-robin
-over the engines) and holds 128 TLPs. It offers at most one TLP a cycle to the
-window, in due order and in insertion order for equal due cycles, never before
-its due cycle. One exception is allowed: a TLP of delay 1, or 2 when k is 0,
-can follow a TLP due one cycle later. The calendar also stops taking insertions
-while its lookahead buffer is full, and while a TLP that it has taken would be
-due a round (128 slots) or more after the slot that its walk has reached, which
-happens only after a backlog has held the walk. TLPs that became due during a
-backlog are offered one a cycle, in due order, as soon as the window takes
-them. A TLP due in cycle d is on ``ll_tx`` by
-cycle d+5 when nothing competes, or by d+8 when the calendar accepted it three
-cycles or fewer before d (the specification's limit is d+10). It is never there
-before cycle d+3, because it enters the window a cycle after it is offered and
-its header follows the pick by two cycles. TLPs due in the same cycle leave one
-a cycle.
+first cycle in which ``ll_cr_resync`` is high. A TLP accepted by the calendar in
+cycle t with delay d slots is due in cycle ((t >> k) + d) << k, with k =
+``CAL_CFG[2:0]``. The calendar takes one insertion a cycle (round-robin over the
+engines) and holds 128 TLPs. It offers at most one TLP a cycle to the window, in
+due order and in insertion order for equal due cycles, never before its due
+cycle. One exception is allowed: a TLP of delay 1, or 2 when k is 0, can follow
+a TLP due one cycle later. The calendar also stops taking insertions while its
+lookahead buffer is full, while TLPs that became due during a backlog wait in
+its lists, and while a TLP that it has taken would be due a round (128 slots) or
+more after the slot that its walk has reached. TLPs that became due during a
+backlog are offered one a cycle, in due order, as soon as the window takes them.
+A TLP due in cycle d is on ``ll_tx`` by cycle d+5 when nothing competes, or by
+d+8 when the calendar accepted it three cycles or fewer before d (the
+specification's limit is d+10). It is never there before cycle d+3, because it
+enters the window a cycle after it is offered and its header follows the pick by
+two cycles. TLPs due in the same cycle leave one a cycle.
 
 .. _completions:
 

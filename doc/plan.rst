@@ -98,19 +98,19 @@ full due time) and the two header halves. An insertion therefore writes each
 memory once. The lookahead walks occupied slots one node a cycle into an eight-
 entry buffer of flops, four cycles ahead of the due time. A node waits that long
 in the buffer, so at one insertion a cycle the buffer keeps room for the two
-insertions in flight. Every node in a slot's list
-is due at that slot's time or earlier, so the walk takes each node that it reads
-and never releases one early. An injection due inside the lookahead goes
-straight into the buffer. While the buffer is full and the next slot is already
-due, the walk carries its slot's list into the next slot, in front of that
-slot's own nodes, so the walk keeps pace with the cycle counter and the nodes
-that wait stay in one list in due order. An injection due a round or more after
-the walk's slot waits in the insertion pipeline until the walk has moved on, so
-that a list never holds two rounds, and the calendar takes no other injection
-behind it. A walk two slots or more behind the counter goes straight to the
-next list in the slots that it has passed, found a cycle ahead by a priority
-tree over the occupancy flags, and restarts at the current slot once no such
-list is left.
+insertions in flight. Every node in a slot's list is due at that slot's time or
+earlier, so the walk takes each node that it reads and never releases one early.
+An injection due inside the lookahead goes straight into the buffer. While the
+next slot is already due, the walk carries its slot's list into the next slot,
+in front of that slot's own nodes: the whole list while the buffer is full, and
+the rest of the list behind each node that it takes otherwise. The walk so keeps
+pace with the cycle counter, the nodes that wait stay in one list in due order,
+and no injection is taken meanwhile, since an append would take the one link of
+its cycle from the carry. An injection due a round or more after the walk's slot
+waits in the insertion pipeline until the walk has moved on, so that a list never
+holds two rounds, and no other injection is taken behind it. A walk two slots or
+more behind the counter restarts at the current slot once no list is left in the
+slots that it has still to pass.
 
 The completer gives every received non-posted request a deadline (arrival plus
 the response time of its traffic class). Within a class the deadlines are in

@@ -64,7 +64,8 @@ module calendar_queue
 
   logic         i1_valid;
   logic         i1_far_q;
-  logic signed [31:0] take_gap;
+  logic [7:0]   take_sum;
+  logic         take_far;
   tlp_t         i1_tlp;
   logic [6:0]   i1_delay;
   logic [31:0]  i1_base;
@@ -76,6 +77,7 @@ module calendar_queue
   logic         i2_valid;
   logic         i2_far_q;
   logic         i2_hold;
+  logic         carry_mode_q;
   logic         i2_go;
   logic [31:0]  round;
   logic [31:0]  i2_due;
@@ -107,35 +109,11 @@ module calendar_queue
   logic [6:0]   i2_offset;
   logic         i2_passed;
   logic         catch_up;
-  logic         seeking;
-  logic [127:0] after_walk;
-  logic [1:0]   upper_v;
-  logic [6:0]   upper_i [2];
-  logic [1:0]   lower_v;
-  logic [6:0]   lower_i [2];
-  logic [1:0]   next_v;
-  logic [6:0]   next_i [2];
-  logic [1:0]   seek_v_q;
-  logic [6:0]   seek_q [2];
-  logic         seek_fresh_q;
-  logic         app_q;
-  logic [6:0]   app_slot_q;
-  logic [6:0]   app_offset;
-  logic         landed;
-  logic         seek_found;
-  logic [6:0]   seek_idx;
-  logic [6:0]   seek_offset;
-  logic [6:0]   seek_head;
-  logic         seek_in;
-  logic         seek_clear;
-  logic         seek_go;
-  logic         jump;
-  logic         chain_seek;
-  logic         chain_any;
-  logic         move_far;
-  logic [1:0]   step_near;
   logic         walk_behind;
   logic         carry;
+  logic         carry_idle;
+  logic         carry_walk;
+  logic [6:0]   carry_first;
   logic         link_valid;
   logic [6:0]   link_slot;
   logic [6:0]   link_first;
@@ -148,6 +126,8 @@ module calendar_queue
   logic         walk_ok;
   logic         walk_ok_second;
   logic         chain_ok;
+  logic         lists_empty;
+  logic         behind_two;
   logic         resync;
   logic         hold_here;
   logic         hold_next;
@@ -157,9 +137,7 @@ module calendar_queue
   logic [6:0]   walk_next;
   logic         walk_space;
   logic         walk_take;
-  logic [6:0]   advance;
-  logic [31:0]  far_delta;
-  logic [31:0]  near_delta;
+  logic [1:0]   advance;
   logic         walk_ren;
   logic [6:0]   walk_raddr;
   logic [63:0]  next_rdata;
@@ -234,7 +212,7 @@ module calendar_queue
   // keep a lookahead entry for every insertion in flight
   assign buffer_free = 4'(BUFFER_ENTRIES) - buffer_count;
   assign pending = 2'(i1_valid) + 2'(i2_valid);
-  assign ins_open = alloc_ok_q & (buffer_free > {2'd0, pending}) & ~i2_hold & ~(i1_valid & i1_far_q) & ~k_change;
+  assign ins_open = alloc_ok_q & (buffer_free > {2'd0, pending}) & ~i2_hold & ~(i1_valid & i1_far_q) & ~carry_mode_q & ~k_change;
   assign ins_ready = grant & {4{ins_open}};
   assign xfer = |(ins_valid & ins_ready);
 
@@ -290,14 +268,16 @@ module calendar_queue
 
   // Take no TLP behind one that will wait in stage 2. The walk can pass the due time of
   // a TLP held in stage 1, which would then enter the lookahead buffer behind later TLPs
-  // of the same floored wait.
-  assign take_gap = $signed(slot_now - walk_slot) + $signed({25'd0, ins_delay[grant_idx]});
+  // of the same floored wait. A delay is below 128 slots, so the sum of the walk's lag
+  // and the delay reaches a round only from a lag of 1 or more.
+  assign take_sum = {1'b0, lag[6:0]} + {1'b0, ins_delay[grant_idx]};
+  assign take_far = (lag > 32'sd127) | ((lag > 0) & (take_sum >= 8'd128));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       i1_far_q <= 1'b0;
     end else if (xfer) begin
-      i1_far_q <= take_gap >= 32'sd128;
+      i1_far_q <= take_far;
     end
   end
 
@@ -428,11 +408,25 @@ module calendar_queue
   assign walk_space = buffer_free >= {2'd0, pending} + 4'd2;
   assign walk_take = walk_active & walk_space;
 
-  // While the buffer is full and the next slot is already due, carry the slot's list into
-  // the next slot, in front of its own nodes. The walk then keeps pace with now, and the
+  // While the next slot is already due, carry the slot's list into the next slot, in
+  // front of its own nodes: the whole list while the buffer is full, or the rest of it
+  // behind the node that the walk takes. The walk then keeps pace with now, and the
   // waiting nodes stay in due order in one list that leaves one a cycle.
   assign walk_behind = walk_lead < -$signed(step);
-  assign carry = ~walk_active & occupied[walk_idx] & walk_behind & ~walk_space & ~i2_append;
+  assign carry_idle = ~walk_active & occupied[walk_idx] & ~walk_space;
+  assign carry_walk = walk_take & ~walk_tail;
+  assign carry = (carry_idle | carry_walk) & walk_behind & ~i2_append;
+  assign carry_first = walk_active ? walk_next : head[walk_idx];
+
+  // Take no TLP while the walk carries a list behind now. An append takes the one link of
+  // its cycle, so the appends would hold the carry back and the walk would fall behind.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      carry_mode_q <= 1'b0;
+    end else begin
+      carry_mode_q <= walk_behind & (walk_active | occupied[walk_idx]);
+    end
+  end
 
   // read data of the walked node feeds the next address: forward links made while it was read
   always_comb begin
@@ -445,8 +439,42 @@ module calendar_queue
     end
   end
 
-  // slots that the walk has still to pass before now
+  // after the tail of a slot, or past an empty slot, go straight on to the next head
+  assign chain_ok = walk_ok_second & ~hold_next & occupied[walk_idx_next];
+  assign walk_ren = walk_active | (walk_ok & (occupied[walk_idx] | occupied[walk_idx_next]));
+
+  always_comb begin
+    if (walk_active) begin
+      walk_raddr = walk_tail ? head[walk_idx_next] : walk_next;
+    end else begin
+      walk_raddr = occupied[walk_idx] ? head[walk_idx] : head[walk_idx_next];
+    end
+  end
+
+  always_comb begin
+    advance = 2'd0;
+    if (walk_active) begin
+      if (walk_take && (walk_tail || carry)) begin
+        advance = 2'd1;
+      end
+    end else if (carry) begin
+      advance = 2'd1;
+    end else if (walk_ok && !hold_here && !occupied[walk_idx]) begin
+      if (walk_ok_second && !hold_next && !occupied[walk_idx_next]) begin
+        advance = 2'd2;
+      end else begin
+        advance = 2'd1;
+      end
+    end
+  end
+
+  // A walk two slots or more behind now restarts at the current slot once no list is left
+  // in the slots that it has still to pass. One slot behind, it moves on by itself, and a
+  // restart there would leave it one slot behind again in the next cycle when k is 0. An
+  // insertion appended in the passed slots in this cycle holds the restart.
   assign lag = $signed(slot_now - walk_slot);
+  assign behind_two = lag > 32'sd1;
+  assign lists_empty = ~|occupied;
 
   always_comb begin
     for (int n = 0; n < 128; n++) begin
@@ -455,118 +483,11 @@ module calendar_queue
     end
   end
 
-  assign passed = (lag > 32'sd127) ? '1 :
-                  (walk_idx <= slot_now[6:0]) ? (from_walk & before_now) : (from_walk | before_now);
-  assign passed_clear = ~|(occupied & passed);
+  assign passed = (walk_idx <= slot_now[6:0]) ? (from_walk & before_now) : (from_walk | before_now);
+  assign passed_clear = (lag > 32'sd127) ? lists_empty : ~|(occupied & passed);
   assign i2_offset = i2_slot - walk_idx;
   assign i2_passed = (lag > 32'sd127) | ({25'd0, i2_offset} < 32'(lag));
-
-  // A walk two slots or more behind now goes straight to the next list among the slots
-  // that it has passed, rather than crossing the empty ones two a cycle. Every list lies
-  // within a round of the walk, so the first one after it is the earliest due. The first
-  // two lists after the walk are found a cycle ahead, and the second serves once the walk
-  // stands on the first. An insertion appended since then up to the found slot holds the
-  // seek for a cycle, and so does a restart.
-  always_comb begin
-    for (int n = 0; n < 128; n++) begin
-      after_walk[n] = 7'(n) > walk_idx;
-    end
-  end
-
-  first_two u_upper (.bits(occupied & after_walk), .found(upper_v), .index(upper_i));
-  first_two u_lower (.bits(occupied & ~from_walk), .found(lower_v), .index(lower_i));
-
-  // lists in walk order, from the slot after the walk round to the slot before it
-  always_comb begin
-    next_v[0] = upper_v[0] | lower_v[0];
-    next_i[0] = upper_v[0] ? upper_i[0] : lower_i[0];
-    next_v[1] = upper_v[1] | (upper_v[0] & lower_v[0]) | (~upper_v[0] & lower_v[1]);
-    if (upper_v[1]) begin
-      next_i[1] = upper_i[1];
-    end else if (upper_v[0]) begin
-      next_i[1] = lower_i[0];
-    end else begin
-      next_i[1] = lower_i[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      seek_v_q <= '0;
-      seek_fresh_q <= 1'b0;
-      app_q <= 1'b0;
-    end else begin
-      seek_v_q <= next_v;
-      seek_fresh_q <= ~resync;
-      app_q <= i2_append;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    seek_q <= next_i;
-    app_slot_q <= i2_slot;
-  end
-
-  assign seeking = lag > 32'sd1;
-  assign landed = seek_v_q[0] & (seek_q[0] == walk_idx);
-  assign seek_found = seek_fresh_q & (landed ? seek_v_q[1] : seek_v_q[0]);
-  assign seek_idx = landed ? seek_q[1] : seek_q[0];
-  assign seek_offset = seek_idx - walk_idx;
-  assign seek_head = head[seek_idx];
-  assign seek_in = (lag > 32'sd127) | ({25'd0, seek_offset} < 32'(lag));
-  assign app_offset = app_slot_q - walk_idx;
-  assign seek_clear = ~(i2_append & (i2_offset <= seek_offset)) & ~(app_q & (app_offset <= seek_offset));
-  assign seek_go = seeking & seek_found & seek_in & seek_clear;
-
-  // after the tail of a slot, or past an empty slot, go straight on to the next head
-  assign chain_ok = walk_ok_second & ~hold_next & occupied[walk_idx_next];
-  assign chain_seek = ~chain_ok & seek_go;
-  assign chain_any = chain_ok | chain_seek;
-  assign jump = ~walk_active & ~carry & ~occupied[walk_idx] & ~hold_here & chain_seek;
-  assign walk_ren = walk_active | jump | (walk_ok & (occupied[walk_idx] | occupied[walk_idx_next]));
-
-  always_comb begin
-    if (walk_active) begin
-      if (!walk_tail) begin
-        walk_raddr = walk_next;
-      end else begin
-        walk_raddr = chain_ok ? head[walk_idx_next] : seek_head;
-      end
-    end else if (jump) begin
-      walk_raddr = seek_head;
-    end else begin
-      walk_raddr = occupied[walk_idx] ? head[walk_idx] : head[walk_idx_next];
-    end
-  end
-
-  always_comb begin
-    step_near = 2'd0;
-    if (walk_active) begin
-      if (walk_take && walk_tail) begin
-        step_near = 2'd1;
-      end
-    end else if (carry) begin
-      step_near = 2'd1;
-    end else if (walk_ok && !hold_here && !occupied[walk_idx]) begin
-      if (walk_ok_second && !hold_next && !occupied[walk_idx_next]) begin
-        step_near = 2'd2;
-      end else begin
-        step_near = 2'd1;
-      end
-    end
-  end
-
-  assign move_far = walk_active ? (walk_take & walk_tail & chain_seek) : jump;
-  assign advance = move_far ? seek_offset : {5'd0, step_near};
-  assign far_delta = {25'd0, seek_offset} << cfg_k;
-  assign near_delta = {30'd0, step_near} << cfg_k;
-
-  // A walk two slots or more behind now restarts at the current slot once no list is
-  // left in the slots that it has still to pass. One slot behind, it moves on by
-  // itself, and a restart there would put it one slot behind again in the next cycle
-  // when k is 0. An insertion appended in the passed slots in this cycle holds the
-  // restart.
-  assign catch_up = ~walk_active & seeking & passed_clear & ~(i2_append & i2_passed);
+  assign catch_up = ~walk_active & behind_two & passed_clear & ~(i2_append & i2_passed);
   assign resync = k_change | catch_up;
 
   always_ff @(posedge clk) begin
@@ -582,12 +503,12 @@ module calendar_queue
       walk_active <= 1'b0;
     end else begin
       walk_slot <= walk_slot + 32'(advance);
-      walk_time <= walk_time + (move_far ? far_delta : near_delta);
-      walk_lead <= walk_lead + $signed(move_far ? far_delta : near_delta) - 32'sd1;
+      walk_time <= walk_time + (32'(advance) << cfg_k);
+      walk_lead <= walk_lead + $signed(32'(advance) << cfg_k) - 32'sd1;
       if (walk_active) begin
-        walk_active <= walk_take & (~walk_tail | chain_any);
+        walk_active <= walk_take & (~walk_tail | chain_ok);
       end else begin
-        walk_active <= jump | (walk_ok & ~hold_here & ~carry & (occupied[walk_idx] | chain_ok));
+        walk_active <= walk_ok & ~hold_here & ~carry & (occupied[walk_idx] | chain_ok);
       end
     end
   end
@@ -599,7 +520,7 @@ module calendar_queue
   // one link a cycle: an insertion appended to its slot, or a carried list put in front
   assign link_valid = i2_append | carry;
   assign link_slot = carry ? walk_idx_next : i2_slot;
-  assign link_first = carry ? head[walk_idx] : i2_node;
+  assign link_first = carry ? carry_first : i2_node;
   assign link_last = carry ? tail[walk_idx] : i2_node;
   assign link_join = carry ? occupied[walk_idx_next] : i2_append & occupied[i2_slot];
 
@@ -609,7 +530,7 @@ module calendar_queue
       occupied <= '0;
       link_q <= 1'b0;
     end else begin
-      link_q <= i2_append & occupied[i2_slot];
+      link_q <= link_join;
       if ((walk_take && walk_tail) || carry) begin
         occupied[walk_idx] <= 1'b0;
       end
@@ -620,8 +541,8 @@ module calendar_queue
   end
 
   always_ff @(posedge clk) begin
-    link_prev_q <= tail[i2_slot];
-    link_node_q <= i2_node;
+    link_prev_q <= carry ? tail[walk_idx] : tail[i2_slot];
+    link_node_q <= carry ? head[walk_idx_next] : i2_node;
     if (walk_take && !walk_tail) begin
       head[walk_idx] <= walk_next;
     end
@@ -770,4 +691,3 @@ module calendar_queue
   end
 
 endmodule
-
