@@ -1014,10 +1014,35 @@ def case_window_starvation():
     return case
 
 
+def case_calendar_hold_order():
+    case = Case("calendar_hold_order", seed=25)
+
+    # Three rounds. In each, engine 2 puts 126 header-only posted TLPs of
+    # delay 124 on VC3 at k = 0, all taken before the first is due. Engines 0
+    # and 1 then offer a TLP of delay 127 on VC0 and one of delay 1 on VC1 in
+    # the same cycle, each followed by a read on its VC.
+    for number in range(3):
+        first = 4 * number
+        backlog = case.phase(k=0)
+        case.chain(backlog, 2, first, [
+            (engine_request(backlog, 2, first, False, 1), dict(length=1, repeat=126, vc=3, delay=124)),
+        ])
+        case.start(backlog, 2, first)
+        pair = case.phase(k=0)
+        for engine, delay in ((0, 127), (1, 1)):
+            case.chain(pair, engine, first, [
+                (engine_request(pair, engine, first, False, 1), dict(length=1, vc=engine, delay=delay)),
+                (engine_request(pair, engine, first + 1, False, 1), dict(length=1, vc=engine, cls=m.CLS_NP)),
+            ])
+            case.start(pair, engine, first)
+    return case
+
+
 CASES = [case_workload, case_reset_core, case_reset_apb, case_credits, case_calendar, case_completer,
          case_host_load, case_rate_switch, case_ordering, case_offsets, case_registers, case_stalls,
          case_switch_ten, case_calendar_backlog, case_completer_tags, case_calendar_lookahead,
-         case_calendar_restart, case_calendar_drain, case_window_starvation]
+         case_calendar_restart, case_calendar_drain, case_window_starvation,
+         case_calendar_hold_order]
 
 
 def main():
