@@ -85,6 +85,13 @@ foreach port [get_ports $constant_ports] {
     -buffer_name port_buffer -net_name port_net
 }
 
+# Keep each input port on its own buffer through the repairs below
+# Setup repair rebuilds logic, and on run closure-12 it merged the buffer of
+# sl_valid into the gate behind it, which the sign-off check of port buffers
+# fails. The port nets stay untouched until placement is done.
+set input_port_nets [get_nets -of_objects [get_ports -filter "direction == input"]]
+set_dont_touch $input_port_nets
+
 # Add the spare cell groups
 source [file join $flow_dir spares.tcl]
 
@@ -133,5 +140,6 @@ puts [format "SLVT cells: %d of %d, %.1f%%" $slvt $cells [expr {100.0 * $slvt / 
 
 # Connect the supplies of the cells that stitching and repair added
 global_connect
+unset_dont_touch $input_port_nets
 
 save_stage placed
