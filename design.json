@@ -85,7 +85,8 @@
       "tests/cases/calendar_restart",
       "tests/cases/calendar_drain",
       "tests/cases/window_starvation",
-      "tests/cases/calendar_hold_order"
+      "tests/cases/calendar_hold_order",
+      "tests/cases/calendar_direct_order"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

@@ -1038,11 +1038,35 @@ def case_calendar_hold_order():
     return case
 
 
+def case_calendar_direct_order():
+    case = Case("calendar_direct_order", seed=26)
+
+    # Engine 0 puts seven header-only posted TLPs of delay 3 on VC3 at k = 0,
+    # which has no header credit, so they fill the calendar's window share,
+    # its output and the first three lookahead entries. Engine 1 then runs a
+    # read, a TLP of delay 5 on VC1, a TLP of delay 1 on VC2 and a read, all
+    # single-shot, so the delay-1 TLP is due two cycles before the delay-5 one.
+    blocked = case.phase(k=0)
+    case.chain(blocked, 0, 0, [
+        (engine_request(blocked, 0, 0, False, 1), dict(length=1, repeat=7, vc=3, delay=3)),
+    ])
+    case.start(blocked, 0, 0)
+    pair = case.phase(k=0)
+    case.chain(pair, 1, 0, [
+        (engine_request(pair, 1, 0, False, 1), dict(length=1, vc=0, cls=m.CLS_NP)),
+        (engine_request(pair, 1, 1, False, 1), dict(length=1, vc=1, delay=5)),
+        (engine_request(pair, 1, 2, False, 1), dict(length=1, vc=2, delay=1)),
+        (engine_request(pair, 1, 3, False, 1), dict(length=1, vc=0, cls=m.CLS_NP)),
+    ])
+    case.start(pair, 1, 0)
+    return case
+
+
 CASES = [case_workload, case_reset_core, case_reset_apb, case_credits, case_calendar, case_completer,
          case_host_load, case_rate_switch, case_ordering, case_offsets, case_registers, case_stalls,
          case_switch_ten, case_calendar_backlog, case_completer_tags, case_calendar_lookahead,
          case_calendar_restart, case_calendar_drain, case_window_starvation,
-         case_calendar_hold_order]
+         case_calendar_hold_order, case_calendar_direct_order]
 
 
 def main():
