@@ -86,7 +86,8 @@
       "tests/cases/calendar_drain",
       "tests/cases/window_starvation",
       "tests/cases/calendar_hold_order",
-      "tests/cases/calendar_direct_order"
+      "tests/cases/calendar_direct_order",
+      "tests/cases/calendar_slot_drain"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

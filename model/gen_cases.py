@@ -1062,11 +1062,30 @@ def case_calendar_direct_order():
     return case
 
 
+def case_calendar_slot_drain():
+    case = Case("calendar_slot_drain", seed=27)
+
+    # Engines 0 and 1 each put 60 header-only posted TLPs of delay 1 on their
+    # own VC at k = 3, one insertion a cycle between them, so that eight TLPs
+    # fall due at each slot and the calendar works through them one a cycle.
+    # A read on the same VC follows each run. The bench starts the engines when
+    # now is 0 modulo 128.
+    p = case.phase(k=3, start_now=0)
+    for engine in range(2):
+        case.chain(p, engine, 0, [
+            (engine_request(p, engine, 0, False, 1), dict(length=1, repeat=60, vc=engine, delay=1)),
+            (engine_request(p, engine, 1, False, 1), dict(length=1, vc=engine, cls=m.CLS_NP)),
+        ])
+        case.start(p, engine, 0)
+    return case
+
+
 CASES = [case_workload, case_reset_core, case_reset_apb, case_credits, case_calendar, case_completer,
          case_host_load, case_rate_switch, case_ordering, case_offsets, case_registers, case_stalls,
          case_switch_ten, case_calendar_backlog, case_completer_tags, case_calendar_lookahead,
          case_calendar_restart, case_calendar_drain, case_window_starvation,
-         case_calendar_hold_order, case_calendar_direct_order]
+         case_calendar_hold_order, case_calendar_direct_order,
+         case_calendar_slot_drain]
 
 
 def main():
