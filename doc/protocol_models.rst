@@ -259,7 +259,10 @@ one entry rather than the share given by the design contract (Candidate window
 section). Two offers in one cycle are always inserted source 0 first. Non-posted
 headers return all at once. The no-starvation check is the liveness form: from
 every state the window can be drained. Starvation under returns that trickle in
-forever is not checked.
+forever is not checked. The model does not hold a younger entry behind an older
+one that lacks a count they share (interface specification, Window), which the
+window has done since release 1.6's repair; the ``window_starvation`` phase of
+the ``credits`` run tests that hold in simulation only.
 
 Bench scenarios
 ---------------
