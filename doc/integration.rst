@@ -89,10 +89,10 @@ the block read 1.58% and 1.86% on the layout of run ``grid-3``, by OpenROAD's
 solver alone and not by the sign-off check. The power grid is derived in
 :doc:`plan`, section Power grid.
 
-The release 1.6 build (run ``closure-11``) puts a strap of each net on the
-first sites of every row that ends beside a macro. Its drop at 125.04 mW is
-1.06% (7.39 mV) on VDD and 1.02% (7.15 mV) on VSS by the sign-off check.
-OpenROAD's solver reads 1.94% and 1.91% at the fast grade with the
+The release 1.6 build (run ``closure-13``) puts a strap of each net on the
+first sites of every row that ends beside a macro. Its drop at 125.30 mW is
+1.10% (7.68 mV) on VDD and 1.01% (7.05 mV) on VSS by the sign-off check.
+OpenROAD's solver reads 1.94% VDD and 1.91% VSS at the fast grade with the
 memories at 4.4 and 2.2 mW, and read 1.77% and 1.74% at 1.0 GHz on the
 layout of run ``closure-8``, at the register file
 ``u_calendar.u_hdr_hi.u_mem`` in both. Take the larger
@@ -421,10 +421,11 @@ sign-off configuration of the ECO.
 
 From release 1.6 on, ``STATUS[8]`` is part of the RTL and is built into the
 new layout like any other register. Every spare is free again on that
-layout. The release 1.6 build (run ``closure-11``) has 119 groups, two of
-them in the 512-bit channel for the control registers that the placer puts
-there, so every control register has a group within 20 um (18.63 um at
-most) and every function register within 32 um (30.94 um at most).
+layout. The release 1.6 build (run ``closure-13``) has 132 groups, three
+of them in the 512-bit channel or the clock root's room for the control
+registers that the placer puts there, so every control register has a group
+within 20 um (18.85 um at most) and every function register within 32 um
+(31.16 um at most).
 
 
 Fast grade
@@ -493,12 +494,12 @@ model written at 909 ps equals the one written at 1.0 GHz but for the last
 digit of one minimum period.
 
 The power and IR drop figures above were measured at 1.0 GHz. At the fast
-grade the sign-off command reads 132.51 mW in the workload (run
-``closure-11``, against 125.04 mW at 1.0 GHz on the same layout) and a
-static drop of 1.16% on VDD and 1.12% on VSS, with the memories at the
+grade the sign-off command reads 132.80 mW in the workload (run
+``closure-13``, against 125.30 mW at 1.0 GHz on the same layout) and a
+static drop of 1.20% VDD, 1.08% VSS, with the memories at the
 specification's 1.0 GHz power. With the memories' power scaled to 1.1 GHz
-(4.4 and 2.2 mW), OpenROAD's solver reads 1.94% and 1.91% (run
-``closure-11``, ``make ir-fast``). Plan the supply of the fast grade for the
+(4.4 and 2.2 mW), OpenROAD's solver reads 1.94% VDD and 1.91% VSS (run
+``closure-13``, ``make ir-fast``). Plan the supply of the fast grade for the
 larger figures; the memories' power is an estimate (section Estimates).
 
 

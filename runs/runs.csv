@@ -69,3 +69,8 @@ flow-10,2026-12-25,ef0bd41,final,16.2,0,10.2,0,0,,909 ps; sign-off slack and ele
 closure-10,2026-12-25,a34982c (clean clone),sign-off at 1.0 GHz (stopped),106.3,0,-5.0,0,0,,hold FF -5.0 ps on six inputs of u_completer's register files; flow read them 11.8 to 21.1 ps positive (make hold-correlation); 104 hold buffers at the ECO stage
 closure-11,2026-12-25,f0a70a1 (clean clone),make signoff,106.3,0,5.7,0,0,11925,SIGNOFF PASS txsched and txsched_fast (28 each); goals 6 of 6 and 5 of 5; 909 ps r64 +15.3; power 125.04/132.51 mW; 66010 cells synthesized; 1440 hold buffers (miss; 95 scan); rate switch 499.579/499.681 and 454.079/454.181 ps (misses); 119 spare groups
 release-8,2026-12-25,f0a70a1 (build of closure-11),sign-off --release at 1.0 GHz,106.3,0,5.7,0,0,11925,SIGNOFF PASS txsched with 29 checks; goals 6 of 6; record 18 of 18; fast grade release run not made
+place-11,2026-12-25,315d10f,ECO (stopped),23.6,0,,,,12008,909 ps; calendar seek with two priority trees: synthesis 22646.7 um2 against 22373.7; cells after the clock tree 12007.5 um2 against 11749.5 (closure-11); seek replaced by the carry in 72f1033
+flow-11,2026-12-25,91274a6,final,15.9,0,10.2,0,,11850,909 ps; make final; 1238 hold buffers (360 memory inputs); function 11617.6 um2; clock tree 8 of 8
+closure-12,2026-12-25,8973de2 (clean clone),sign-off at 1.0 GHz (stopped),,,,,,,same DEF as flow-11; electrical FAIL port_buffers on sl_valid (input buffer merged into an AND2 by setup repair at placement); slack 66 of 66; 17 other checks passed
+hold-t2,2026-12-25,closure-11 placement with memory clock repeaters,final,22.4,0,10.4,0,0,,909 ps flow figures; 884 hold buffers (30 memory inputs); signoff --only slack at 1.0 GHz 66 of 66 (+112.7 setup; +7.1 hold FF); not taken in
+closure-13,2026-12-25,1dffc17 (clean clone),make signoff,109.2,0,6.4,0,0,11848,SIGNOFF PASS txsched and txsched_fast (28 each); goals 6 of 6 and 5 of 5; 909 ps r64 +18.2; power 125.30/132.80 mW; 65977 cells synthesized; 1144 hold buffers (63 scan); rate switch 499.461/499.608 and 453.961/454.108 ps (misses); 132 spare groups
