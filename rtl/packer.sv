@@ -88,6 +88,7 @@ module packer
   logic       m_move;
   logic       m_free;
   logic       hold;
+  logic       pipe_full;
   logic       issue;
   logic       reread;
   logic       write;
@@ -118,9 +119,17 @@ module packer
   // three cycles ahead. The lane flag drops two cycles before a scheduled
   // write, so the write never delays the first beat of a picked TLP. A stall
   // can still leave such a beat waiting, and the write then waits with the
-  // lane flag low until the beat has issued.
-  assign free_write = pw_valid && !arm1_q && !arm2_q && !arm3_q && !a_valid_q[0] && !hold;
-  assign steal_ok = !hold && !(a_valid_q[0] && a_fresh_q[0]) && !a_valid_q[1];
+  // lane flag low until the beat has issued, or until the stall fills the
+  // pipeline.
+  // While the output holds three transfers and the beat, row and memory
+  // stages are all held, a write takes the banks at once, whatever reads
+  // wait. The held row is read again in the next cycle, one cycle later than
+  // it could have moved, but the five transfers ahead of it still leave one
+  // at a time, so no beat leaves in a later cycle. A beat accepted on sl
+  // thus never waits for ll_tx_ready.
+  assign pipe_full = m_valid_q && w_valid_q && b_valid_q && out_full;
+  assign free_write = pw_valid && !arm1_q && !arm2_q && !arm3_q && ((!a_valid_q[0] && !hold) || pipe_full);
+  assign steal_ok = pipe_full || (!hold && !(a_valid_q[0] && a_fresh_q[0]) && !a_valid_q[1]);
   assign steal = arm3_q && steal_ok;
   assign write = free_write || steal;
   assign arm_set = pw_valid && !arm1_q && !arm2_q && !arm3_q && !free_write && throttle_q == 4'd15;
@@ -145,7 +154,7 @@ module packer
       end else if (throttle_q != 4'd15) begin
         throttle_q <= throttle_q + 4'd1;
       end
-      ev_pat_stall <= steal;
+      ev_pat_stall <= steal && !pipe_full;
     end
   end
 
