@@ -227,7 +227,8 @@ through a two-flop synchronizer in the clock of that domain.
      - the core, the register map and the clock-mux enables
      - ``u_reset_core`` on the core clock, after the branch that
        ``ll_rate64`` selects has restarted that clock
-     - that PLL running
+     - that PLL running, and ``core_rst_n`` low for at least three
+       ``apb_clk`` cycles (30 ns)
    * - ``apb_rst_n``
      - the APB bridge alone
      - ``u_reset_apb`` on ``apb_clk``, two edges after the port rises

@@ -554,13 +554,14 @@ Requests that meet
      - A write (one 32-byte beat into two banks) takes the banks in a cycle
        without a read. While reads are pending it takes them at most once in 16
        cycles, so a pattern beat waits at most 16 cycles in the script-load
-       register with ``sl_ready`` low. While ``ll_tx_ready`` is low with a
-       payload read held, a pattern write waits, so a beat can wait in the
-       script-load register for the length of the stall. Each write that
-       displaces a read costs the data lane one cycle and adds one to
-       ``STAT_PAT_STALL``. A pattern beat is in the banks at most 64 cycles
-       after its transfer while ``ll_tx_ready`` stays high. Payload read before
-       then may hold the old bytes.
+       register with ``sl_ready`` low. While ``ll_tx_ready`` is low and the
+       output and the payload reads behind it are all held, a write takes the
+       banks at once and delays no beat. Each write that displaces a read
+       costs the data lane one cycle and adds one to ``STAT_PAT_STALL``. A
+       pattern beat is in the banks at most 64 cycles after its transfer
+       while ``ll_tx_ready`` stays high, and a stall of ``ll_tx_ready`` does
+       not keep it out of the banks. Payload read before then may hold the old
+       bytes.
    * - Pattern write and a payload read of the same bytes
      - A beat is read in one cycle and a pattern beat is written in one cycle,
        so each beat of payload holds every written 32-byte piece either wholly
@@ -611,7 +612,9 @@ No port accepts a transfer while the logic behind it is in reset.
 ``ll_tx_valid``, ``sl_ready``, ``ll_rx_ready`` and ``ll_rate_ack`` fall at once
 when ``core_rst_n`` falls. ``ll_cr_resync`` is low during a core reset.
 
-**Core reset alone.** The core clock stops while ``core_rst_n`` is low. Every
+**Core reset alone.** ``core_rst_n`` must stay low for at least three
+``apb_clk`` cycles (30 ns), so that the APB bridge sees the reset before the
+core restarts. The core clock stops while ``core_rst_n`` is low. Every
 register of the map returns to its reset value, the engines stop, and the
 window, calendar and completer are emptied. TLPs not yet transferred are lost,
 and the link layer discards any TLP whose beats it has not all received. The
