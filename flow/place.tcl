@@ -78,6 +78,29 @@ foreach port [get_ports {tx64_clk tx32_clk scan_clk}] {
   insert_buffer -net [get_nets -of_objects $port] -buffer_cell BUFx6f_ASAP7_75t_SL \
     -buffer_name clock_port_buffer -net_name clock_port_net
 }
+
+# Place the tx64_clk buffer 7 um west of its pin
+# The 1 GHz phases at the mux output move with the wires around this buffer.
+# Moving it away from the pin slows the edges into the buffer and the branch
+# gate, which widens the short phase at both SS and FF for about 1 ps of
+# insertion delay per um. At 7 um the FF high phase gains about 0.1 ps on a
+# buffer next to the pin, and the buffer stands in the same spot on every run.
+set port_buffer_offset 7.0
+set tx64_bterm [$block findBTerm tx64_clk]
+set tx64_box [[lindex [$tx64_bterm getBPins] 0] getBBox]
+set tx64_buffer [[lindex [[$tx64_bterm getNet] getITerms] 0] getInst]
+set buffer_x [expr {([$tx64_box xMin] + [$tx64_box xMax]) / 2 - round($port_buffer_offset * $dbu)}]
+set buffer_x [expr {$buffer_x / $site * $site}]
+set buffer_y [expr {[[$block getCoreArea] yMin] + 2 * round($row_height * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == $buffer_y} {
+    $tx64_buffer setOrient [$row getOrient]
+  }
+}
+$tx64_buffer setLocation $buffer_x $buffer_y
+$tx64_buffer setPlacementStatus FIRM
+puts [format "Clock port buffer %s at %.2f %.2f um" [$tx64_buffer getName] [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}]]
+
 # buffer_ports also leaves out scan_mode, which case analysis holds in every
 # mode, so it gets its buffer by hand too.
 foreach port [get_ports $constant_ports] {
