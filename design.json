@@ -87,7 +87,8 @@
       "tests/cases/window_starvation",
       "tests/cases/calendar_hold_order",
       "tests/cases/calendar_direct_order",
-      "tests/cases/calendar_slot_drain"
+      "tests/cases/calendar_slot_drain",
+      "tests/cases/reset_pattern_stall"
     ],
     "seconds": 10,
     "timescale": "1ns/1ps",

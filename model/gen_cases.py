@@ -1080,12 +1080,42 @@ def case_calendar_slot_drain():
     return case
 
 
+def case_reset_pattern_stall():
+    case = Case("reset_pattern_stall", seed=28)
+
+    # The whole pattern store, engine 0 looping on one 16-DW write from
+    # offset 0, and a single 24-DW write of engine 1 from offset 200, which
+    # reads pieces 100 to 102.
+    loop = case.phase(prefix=True)
+    case.load_pattern(loop, 0, 512, seed=29)
+    word1 = m.encode_word1(length=16, repeat=4095, vc=0, next_index=0, last=False)
+    case.load_descriptor(loop, 0, 0, engine_request(loop, 0, 0, True, 16, four_dw=False), word1)
+    case.start(loop, 0, 0, descriptors=3)
+    readback = case.phase()
+    case.chain(readback, 1, 0, [
+        (engine_request(readback, 1, 0, True, 24), dict(length=24, pat_off=200, vc=0)),
+    ])
+    case.start(readback, 1, 0)
+
+    # Three rounds of new bytes for pieces 100 to 102. The stall word of each
+    # holds the cycles from the output stall to the writes (20 to 40), from
+    # the writes to the core reset (200 to 600) and the reset length in ns
+    # (30 to 35, since a core reset must last three apb_clk cycles).
+    for number in range(3):
+        to_write = case.rng.randint(20, 40)
+        to_reset = case.rng.randint(200, 600)
+        length = case.rng.randint(30, 35)
+        writes = case.phase(stall=to_write << 24 | to_reset << 8 | length)
+        case.load_pattern(writes, 100, 3, seed=30 + number)
+    return case
+
+
 CASES = [case_workload, case_reset_core, case_reset_apb, case_credits, case_calendar, case_completer,
          case_host_load, case_rate_switch, case_ordering, case_offsets, case_registers, case_stalls,
          case_switch_ten, case_calendar_backlog, case_completer_tags, case_calendar_lookahead,
          case_calendar_restart, case_calendar_drain, case_window_starvation,
          case_calendar_hold_order, case_calendar_direct_order,
-         case_calendar_slot_drain]
+         case_calendar_slot_drain, case_reset_pattern_stall]
 
 
 def main():
