@@ -19,7 +19,7 @@ corner_ff = FF
 sdf_side_ss = max
 sdf_side_ff = min
 
-.PHONY: rate-switch rate-switch-rtl rate-switch-ss rate-switch-ff rate-switch-stages rate-switch-sweep
+.PHONY: rate-switch rate-switch-rtl rate-switch-ss rate-switch-ff rate-switch-stages rate-switch-sweep rate-switch-port-buffer
 .PHONY: rate-switch-fast rate-switch-fast-rtl rate-switch-fast-ss rate-switch-fast-ff
 
 # Run each of a list of runs, then give one line a run. The runs go on after
@@ -178,3 +178,17 @@ rate-switch-sweep: $(BUILD)/final/$(TOP).def
 	done
 	@paste $(RATE_SWITCH_SWEEP)/sweep_ss.tsv $(RATE_SWITCH_SWEEP)/sweep_ff.tsv \
 		| awk -F '\t' 'NR == 1 { print "stage\tcell\thigh at SS ps\thigh at FF ps"; next } { print $$1 "\t" $$2 "\t" $$3 "\t" $$7 }'
+
+# Move the tx64_clk port buffer along its row on the final layout, with
+# estimated wires, and give the phases at SS and FF for each place
+RATE_SWITCH_PROBE = $(SIMCHECKS)/port_buffer
+rate-switch-port-buffer: $(BUILD)/final/$(TOP).def
+	@mkdir -p $(RATE_SWITCH_PROBE)
+	for corner in SS FF; do \
+		TXS_IN_DB=$(BUILD)/final/$(TOP).odb TXS_SPEF=$(BUILD)/final/$(TOP).spef TXS_CORNER=$$corner \
+			TXS_SWEEP_DIR=$(RATE_SWITCH_PROBE) TXS_OUT_DIR=$(RATE_SWITCH_PROBE) \
+			$(PNR) -log $(RATE_SWITCH_PROBE)/probe_$$corner.log scripts/pulse_port_buffer.tcl > /dev/null 2>&1 \
+			|| { tail -20 $(RATE_SWITCH_PROBE)/probe_$$corner.log; exit 1; }; \
+	done
+	@paste $(RATE_SWITCH_PROBE)/probe_ss.tsv $(RATE_SWITCH_PROBE)/probe_ff.tsv \
+		| awk -F '\t' 'NR == 1 { print "place\tparasitics\thigh at SS ps\thigh at FF ps"; next } { print $$1 "\t" $$2 "\t" $$3 "\t" $$7 }'
