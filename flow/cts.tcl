@@ -262,12 +262,66 @@ for {set round 0} {$round < 3} {incr round} {
   }
   detailed_placement
 }
+
+# Repeat the long memory clock wires
+# A stage-2 tap can stand about 200 um from its memory. Unrepeated, that wire
+# reached the completer's register files at the north edge with 340 to 400 ps
+# edges at SS and after the register mean, and hold repair then padded every
+# input of both memories. A repeater every 60 um along the wire keeps the
+# edge near 40 ps.
+set macro_repeater_distance 60.0
+set repeater_index 0
+set repeater_counts [dict create]
+dict for {name entry} $macro_drivers {
+  lassign $entry driver level pin_x pin_y iterm
+  set net [[$driver findITerm Y] getNet]
+  lassign [driver_location $net] driver_x driver_y
+  set length [expr {abs($pin_x - $driver_x) + abs($pin_y - $driver_y)}]
+  set count [expr {int($length / $macro_repeater_distance)}]
+  dict set repeater_counts $name $count
+  if {$count == 0} {
+    continue
+  }
+  set memory_pins {}
+  foreach pin_iterm [$net getITerms] {
+    if {[$pin_iterm getInst] ne $driver} {
+      lappend memory_pins $pin_iterm
+    }
+  }
+  foreach pin_iterm $memory_pins {
+    $pin_iterm disconnect
+  }
+  for {set step 1} {$step <= $count} {incr step} {
+    set fraction [expr {double($step) / ($count + 1)}]
+    set x [expr {$driver_x + ($pin_x - $driver_x) * $fraction}]
+    set y [expr {$driver_y + ($pin_y - $driver_y) * $fraction}]
+    set repeater [odb::dbInst_create $block $macro_driver_master "clock_macro_repeater_$repeater_index"]
+    $repeater setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $repeater setPlacementStatus PLACED
+    [$repeater findITerm A] connect $net
+    set net [odb::dbNet_create $block "clock_macro_repeated_$repeater_index"]
+    $net setSigType CLOCK
+    [$repeater findITerm Y] connect $net
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    pnr_net_layers [$net getName] M6-M7
+    incr repeater_index
+  }
+  foreach pin_iterm $memory_pins {
+    $pin_iterm connect $net
+  }
+}
+global_connect
+detailed_placement
+puts "Clock tree: $repeater_index repeaters on memory clock wires"
+
+# Report each memory's tap, lead and edge
 estimate_parasitics -placement
 dict for {name entry} $macro_drivers {
   lassign $entry driver level pin_x pin_y iterm
   set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-  puts [format "Clock tree: %-44s from stage %d, %.1f ps ahead of the register mean" \
-    $name $level [expr {$register_mean - [get_property $pin arrival_max_rise]}]]
+  puts [format "Clock tree: %-44s from stage %d, %d repeaters, %.1f ps ahead of the register mean, edge %.1f ps" \
+    $name $level [dict get $repeater_counts $name] \
+    [expr {$register_mean - [get_property $pin arrival_max_rise]}] [get_property $pin slew_max_rise]]
 }
 
 # Stitch the chains again along the tree
