@@ -556,8 +556,10 @@ Requests that meet
        cycles, so a pattern beat waits at most 16 cycles in the script-load
        register with ``sl_ready`` low. While ``ll_tx_ready`` is low and the
        output and the payload reads behind it are all held, a write takes the
-       banks at once and delays no beat. Each write that displaces a read
-       costs the data lane one cycle and adds one to ``STAT_PAT_STALL``. A
+       banks at once, delays no beat and does not count as a stall, so
+       ``sl_ready`` is then low only in the cycle after each beat. Each write
+       that displaces a read costs the data lane one cycle and adds one to
+       ``STAT_PAT_STALL``. A
        pattern beat is in the banks at most 64 cycles after its transfer
        while ``ll_tx_ready`` stays high, and a stall of ``ll_tx_ready`` does
        not keep it out of the banks. Payload read before then may hold the old
