@@ -1107,6 +1107,38 @@ def case_reset_pattern_stall():
         length = case.rng.randint(30, 35)
         writes = case.phase(stall=to_write << 24 | to_reset << 8 | length)
         case.load_pattern(writes, 100, 3, seed=30 + number)
+
+    # New bytes of the later rounds, each from a seed of its own so that a
+    # lost write never leaves the bytes that a later round expects: pieces
+    # 100 to 102 for three rounds that offer them just before the stall, and
+    # pieces 100 to 107 offered back to back during a held stall. The stall
+    # word, of the same ranges, is that of the eight.
+    to_write = case.rng.randint(20, 40)
+    to_reset = case.rng.randint(200, 600)
+    length = case.rng.randint(30, 35)
+    later = case.phase(stall=to_write << 24 | to_reset << 8 | length)
+    for number in range(3):
+        case.load_pattern(later, 100, 3, seed=33 + number)
+    case.load_pattern(later, 100, 8, seed=36)
+
+    # Engine 1 reads pieces 100 to 107 with one 64-DW write. The same load
+    # holds the loop of the sweep, in which engine 2 alternates two 64-DW
+    # writes with three 16-DW writes, all from pieces below 100.
+    wide_read = case.phase()
+    sweep = case.phase(prefix=True)
+    case.chain(wide_read, 1, 1, [
+        (engine_request(wide_read, 1, 1, True, 64), dict(length=64, pat_off=200, vc=0)),
+    ])
+    case.start(wide_read, 1, 1)
+    four_beats = m.encode_word1(length=64, repeat=2, pat_off=9, vc=0, next_index=1, last=False)
+    one_beat = m.encode_word1(length=16, repeat=3, pat_off=3, vc=0, next_index=0, last=False)
+    case.load_descriptor(wide_read, 2, 0, engine_request(sweep, 2, 0, True, 64), four_beats)
+    case.load_descriptor(wide_read, 2, 1, engine_request(sweep, 2, 1, True, 16, four_dw=False), one_beat)
+
+    # one new beat a sweep stall, for piece 100 + n mod 8
+    for number in range(27):
+        case.load_pattern(sweep, 100 + number % 8, 1, seed=40 + number)
+    case.start(sweep, 2, 0, descriptors=400)
     return case
 
 
