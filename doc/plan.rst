@@ -281,8 +281,10 @@ design never relies on that outcome.
 The macros need 50 ps of hold on every input at every corner, which the 40 ps
 FF clock-to-Q of a flop does not cover. Their clock pins take an earlier tap of
 the tree, at least 18 ps early (50 ps hold plus 8 ps uncertainty, less 40 ps),
-and the flops that launch into them are placed beside them. Hold buffers cover
-the rest.
+and the flops that launch into them are placed beside them. The wire from
+that tap to a memory at the die edge runs about 200 um, so it is repeated
+every 60 um to keep its edge short and the memory ahead of the registers.
+Hold buffers cover the rest.
 
 
 Clocking
@@ -332,7 +334,10 @@ kit's SS Liberty, with about 5 fF of load, the ICG and A2 arc differ by about 2
 ps in RVT and 1 ps in SLVT, against about 6 ps through ``OR2x2`` and 17 ps
 through ``OR3x1``. The same path takes about 95 ps in RVT and 60 ps in SLVT. The
 four mux cells are therefore swapped to SLVT by the flow, which keeps the mux
-inside its 80 ps share of the insertion budget.
+inside its 80 ps share of the insertion budget. The ``tx64_clk`` port buffer
+is placed 7 um from its pin, because the slower edges of the longer wires
+into the buffer and the branch gate widen the short phase at both SS and FF
+for about 5 ps of insertion delay.
 
 All core logic runs on the mux output ``clk_core``, one tree for both PLL
 ports. The APB bridge runs on ``apb_clk`` through a plain test mux
