@@ -74,3 +74,6 @@ flow-11,2026-12-25,91274a6,final,15.9,0,10.2,0,,11850,909 ps; make final; 1238 h
 closure-12,2026-12-25,8973de2 (clean clone),sign-off at 1.0 GHz (stopped),,,,,,,same DEF as flow-11; electrical FAIL port_buffers on sl_valid (input buffer merged into an AND2 by setup repair at placement); slack 66 of 66; 17 other checks passed
 hold-t2,2026-12-25,closure-11 placement with memory clock repeaters,final,22.4,0,10.4,0,0,,909 ps flow figures; 884 hold buffers (30 memory inputs); signoff --only slack at 1.0 GHz 66 of 66 (+112.7 setup; +7.1 hold FF); not taken in
 closure-13,2026-12-25,1dffc17 (clean clone),make signoff,109.2,0,6.4,0,0,11848,SIGNOFF PASS txsched and txsched_fast (28 each); goals 6 of 6 and 5 of 5; 909 ps r64 +18.2; power 125.30/132.80 mW; 65977 cells synthesized; 1144 hold buffers (63 scan); rate switch 499.461/499.608 and 453.961/454.108 ps (misses); 132 spare groups
+closure-14a,2026-12-25,e1cc63e (clean clone),make signoff (stopped in the 1.0 GHz call),16.0,0,10.1,0,0,11901,909 ps flow figures; 1684 hold buffers (miss; 546 memory inputs); completer register files 41.1 and 10.0 ps after the register mean; rate switch 499.435/499.760 ps; insertion 343.4 ps; 23 sign-off checks passed before the stop
+hold-t3,2026-12-25,2efd11a flow on the placement of closure-14a,final,16.9,0,10.2,0,0,11864,909 ps flow figures; 9 memory clock repeaters; 1191 hold buffers (69 memory inputs); rate switch 499.446/499.757 ps
+closure-14,2026-12-25,2efd11a (clean clone),make signoff,104.9,0,5.5,0,0,11864,SIGNOFF PASS txsched and txsched_fast (28 each); goals 6 of 6 and 5 of 5; 909 ps r64 +13.9; power 125.36/132.87 mW; 66362 cells synthesized; 1191 hold buffers (65 scan); rate switch 499.446/499.757 and 453.946/454.257 ps (misses; above the listed figures); insertion 338.5 ps; 131 spare groups

@@ -2,35 +2,35 @@ name,figure,value
 txsched,bench_beat_rate_pct,100
 txsched,bench_cycles,4149
 txsched,bench_header_rate_pct,100
-txsched,cell_area_um2,11847.9
+txsched,cell_area_um2,11864.4
 txsched,core_area_um2,45458.7
 txsched,die_area_um2,47370.6
 txsched,excepted_endpoints,1858
 txsched,exceptions,66
-txsched,hold_slack_ns,0.006379
+txsched,hold_slack_ns,0.005459
 txsched,max_delays_ns,24
 txsched,period_ns,1
-txsched,power_mw,125.298
-txsched,setup_slack_ns,0.109228
-txsched,synth_cells,65977
+txsched,power_mw,125.363
+txsched,setup_slack_ns,0.104898
+txsched,synth_cells,66362
 txsched,timed_endpoints,99514
-txsched,wire_length_um,745684
+txsched,wire_length_um,746658
 txsched_fast,bench_beat_rate_pct,100
 txsched_fast,bench_cycles,4149
 txsched_fast,bench_header_rate_pct,100
-txsched_fast,cell_area_um2,11847.9
+txsched_fast,cell_area_um2,11864.4
 txsched_fast,core_area_um2,45458.7
 txsched_fast,die_area_um2,47370.6
 txsched_fast,excepted_endpoints,1858
 txsched_fast,exceptions,66
-txsched_fast,hold_slack_ns,0.006379
+txsched_fast,hold_slack_ns,0.005459
 txsched_fast,max_delays_ns,23.818
 txsched_fast,period_ns,0.909
-txsched_fast,power_mw,132.8
-txsched_fast,setup_slack_ns,0.018227
-txsched_fast,synth_cells,65977
+txsched_fast,power_mw,132.87
+txsched_fast,setup_slack_ns,0.013898
+txsched_fast,synth_cells,66362
 txsched_fast,timed_endpoints,99514
-txsched_fast,wire_length_um,745684
+txsched_fast,wire_length_um,746658
 txsched_late_seen,bench_beat_rate_pct,100
 txsched_late_seen,bench_cycles,4149
 txsched_late_seen,bench_header_rate_pct,100
